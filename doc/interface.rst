@@ -148,8 +148,10 @@ Core ``j`` of the engine uses bits ``48j+47:48j`` of ``eng_rd_data``, bits
 ``24j+23:24j`` of ``eng_res_data``, bits ``4j+3:4j`` of ``eng_dec_parent``
 and bit ``j`` of ``eng_dec_bit``. Core, slot, path and LLR bank ``j`` are the
 same index. Every port is registered next to its pin, so each output comes
-from a flip-flop and each input goes to one. ``scan_en`` and ``test_mode``
-must be low in functional operation.
+from a flip-flop and each data input goes to one. ``dec_tready`` also drives
+the load enables of the output register and its one-beat skid register, as
+AXI4-Stream requires. ``scan_en`` and ``test_mode`` must be low in
+functional operation.
 
 Engine contract
 ---------------
@@ -330,11 +332,11 @@ fills no buffer and changes no configuration, and it is counted in the
 ``dropped`` field of the next status beat (saturating at 15). A beat that
 follows a too-long packet's expected end is discarded with it.
 
-``dmp_tready`` is low while a channel buffer is not free for the next
-codeword, during the cycles in which the buffer write of an accepted beat
-is still going on (each LLR and flag beat takes two write cycles), and while
-the demapper domain is in reset and for at least six ``dmp_clk`` cycles
-after.
+``dmp_tready`` is low in the cycle after every accepted beat, because LLR
+and flag beats are written as two half words, so a beat takes two
+``dmp_clk`` cycles. It is also low while no channel buffer is free, for
+every packet type, and while the demapper domain is in reset and for at
+least six ``dmp_clk`` cycles after.
 
 Channel buffers
 ~~~~~~~~~~~~~~~
@@ -346,7 +348,8 @@ leaves ``8w..8w+7`` (bits 55:48) and their parity-check flags (bits 63:56).
 
 A buffer is handed to the core domain by a four-phase handshake. The writer
 raises ``full`` when the codeword's last beat is written. The reader raises
-``busy`` when it takes the buffer. The writer then drops ``full``, and the
+``busy`` when the decode core starts the codeword. Before that it may
+already read the buffer's header and first flag words. The writer then drops ``full``, and the
 reader drops ``busy`` once the codeword's last channel read is done and it
 sees ``full`` low. The writer fills a buffer only while both are low. The
 reader reads the header and configuration only while it sees ``full`` high
@@ -432,8 +435,8 @@ for at least four cycles of the slower clock.
        taken as a descriptor. A full buffer stays full, and one that the
        core has taken is left to it. The header and configuration of a full
        or taken buffer are kept. The live configuration returns to its reset
-       values. After the six cycles the writer fills a buffer that is
-       neither full nor busy.
+       values and the dropped count to 0. After the six cycles the writer
+       fills a buffer that is neither full nor busy.
    * - both
      - Everything is reset. Both buffers are free.
 
