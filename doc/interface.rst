@@ -208,8 +208,8 @@ command whose parent is at stage 6 to 9, after leaf 32k-1), because its
 crossbar selects come from the new pointer rows. A parity-check leaf's
 decision rides on the command that directly follows it.
 
-The decision of a codeword's last information or parity-check leaf is not
-sent. The next codeword's first command may follow that leaf in the next
+When the codeword's last leaf (leaf N-1) is an information or parity-check
+leaf, its decision is not sent. The next codeword's first command may follow that leaf in the next
 cycle. When a command arrives without a decision while the engine waits for
 one, the engine drops that leaf's decision. This happens only at the first
 command of the next codeword.
@@ -252,8 +252,8 @@ The parity register of each slot is the 5-bit cyclic register of
 TS 38.212, section 5.3.1.2. At every leaf it is rotated (y0 takes y1, ...,
 y4 takes the old y0). At an information leaf the slot takes its parent's
 register and XORs its bit into y0. At a parity-check leaf the slot's bit is
-y0, and y0 is XORed with it (so becomes 0). At a codeword start the
-registers are 0.
+y0, and the register is otherwise left as it is. At a frozen leaf it is only
+rotated. At a codeword start the registers are 0.
 
 Demapper stream
 ---------------
