@@ -86,7 +86,9 @@ module bratsk_psu #(
   wire [6:0]  read_address;
   wire [63:0] read_data;
 
-  channel_input u_channel_input (
+  channel_input #(
+    .LIST_SIZE (LIST_SIZE)
+  ) u_channel_input (
     .dmp_clock           (dmp_clk),
     .dmp_reset_n         (dmp_reset_n),
     .core_reset_in_dmp_n (core_reset_in_dmp_n),

@@ -1,5 +1,7 @@
 // Demapper stream parser and the two ping-pong channel buffers with their handover to the core clock.
-module channel_input (
+module channel_input #(
+  parameter LIST_SIZE = 16
+) (
   // DEMAPPER DOMAIN
   input         dmp_clock,
   input         dmp_reset_n,
@@ -98,7 +100,7 @@ module channel_input (
   wire [10:0] field_length = 11'd1 << field_log2n;
   wire        log2n_ok     = (field_log2n >= 4'd5) & (field_log2n <= 4'd10);
   wire        k_ok         = (field_k > {5'd0, field_crc_length}) & (field_k <= 10'd512) & ({1'b0, field_k} <= field_length);
-  wire        list_ok      = (field_list_size != 5'd0) & (field_list_size <= 5'd16);
+  wire        list_ok      = (field_list_size != 5'd0) & (field_list_size <= LIST_SIZE);
   wire        crc_type_ok  = field_crc_type != 2'd3;
   wire        codeword_ok  = (field_type == 4'd1) & log2n_ok & k_ok & list_ok & crc_type_ok;
   wire        config_type  = field_type == 4'd2;

@@ -1,0 +1,421 @@
+module bratsk_psu_tb;
+
+  import bratsk_psu_tb_pkg::*;
+
+  localparam int QUIET_CYCLES = 300;
+  localparam int STALL_LIMIT = 30000;    // cycles without a command, beat or output
+
+  logic         clk = 0;
+  logic         dmp_clk = 0;
+  logic         rst_n = 0;
+  logic         dmp_rst_n = 0;
+
+  logic         eng_cmd_valid;
+  logic [1:0]   eng_cmd_op;
+  logic         eng_cmd_src;
+  logic [3:0]   eng_cmd_stage;
+  logic [6:0]   eng_cmd_offset;
+  logic [767:0] eng_rd_data;
+  logic         eng_res_valid;
+  logic [383:0] eng_res_data;
+  logic         eng_dec_valid;
+  logic [63:0]  eng_dec_parent;
+  logic [15:0]  eng_dec_bit;
+  logic [47:0]  dmp_tdata;
+  logic         dmp_tvalid;
+  logic         dmp_tready;
+  logic         dmp_tlast;
+  logic [31:0]  dec_tdata;
+  logic         dec_tvalid;
+  logic         dec_tready;
+  logic         dec_tlast;
+  logic [7:0]   scan_out;
+
+  bratsk_psu dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .eng_cmd_valid  (eng_cmd_valid),
+    .eng_cmd_op     (eng_cmd_op),
+    .eng_cmd_src    (eng_cmd_src),
+    .eng_cmd_stage  (eng_cmd_stage),
+    .eng_cmd_offset (eng_cmd_offset),
+    .eng_rd_data    (eng_rd_data),
+    .eng_res_valid  (eng_res_valid),
+    .eng_res_data   (eng_res_data),
+    .eng_dec_valid  (eng_dec_valid),
+    .eng_dec_parent (eng_dec_parent),
+    .eng_dec_bit    (eng_dec_bit),
+    .dmp_clk        (dmp_clk),
+    .dmp_rst_n      (dmp_rst_n),
+    .dmp_tdata      (dmp_tdata),
+    .dmp_tvalid     (dmp_tvalid),
+    .dmp_tready     (dmp_tready),
+    .dmp_tlast      (dmp_tlast),
+    .dec_tdata      (dec_tdata),
+    .dec_tvalid     (dec_tvalid),
+    .dec_tready     (dec_tready),
+    .dec_tlast      (dec_tlast),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out)
+  );
+
+  engine_model engine (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .dec_tready     (dec_tready),
+    .eng_cmd_valid  (eng_cmd_valid),
+    .eng_cmd_op     (eng_cmd_op),
+    .eng_cmd_src    (eng_cmd_src),
+    .eng_cmd_stage  (eng_cmd_stage),
+    .eng_cmd_offset (eng_cmd_offset),
+    .eng_rd_data    (eng_rd_data),
+    .eng_dec_valid  (eng_dec_valid),
+    .eng_dec_parent (eng_dec_parent),
+    .eng_dec_bit    (eng_dec_bit),
+    .eng_res_valid  (eng_res_valid),
+    .eng_res_data   (eng_res_data)
+  );
+
+  demapper_driver demapper (
+    .dmp_clk        (dmp_clk),
+    .dmp_rst_n      (dmp_rst_n),
+    .dmp_tready     (dmp_tready),
+    .dmp_tdata      (dmp_tdata),
+    .dmp_tvalid     (dmp_tvalid),
+    .dmp_tlast      (dmp_tlast)
+  );
+
+  output_monitor monitor (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .dec_tdata      (dec_tdata),
+    .dec_tvalid     (dec_tvalid),
+    .dec_tlast      (dec_tlast),
+    .dec_tready     (dec_tready)
+  );
+
+  string   test_name = "workload";
+  string   case_name = "";
+  real     period_ns = 1.16257;
+  int      dmp_phase_ps = 370;
+  int      seed = 0;
+  longint  cycle_limit = 0;
+
+  // CLOCKS
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1;
+      #(high_ns) clk = 0;
+    end
+  end
+
+  // 2034.5 ps, as 1017 ps high and 1018 ps low
+  initial begin
+    void'($value$plusargs("dmp_phase_ps=%d", dmp_phase_ps));
+    #(dmp_phase_ps * 1.0e-3);
+    forever begin
+      dmp_clk = 1;
+      #1.017;
+      dmp_clk = 0;
+      #1.018;
+    end
+  end
+
+  // RUN CONTROL
+  // The caller stops here, so that nothing more runs after the verdict.
+  task automatic abort(string reason);
+    error(reason);
+    $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+    forever
+      #1000;
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (cycle_limit > 0 && clk_cycle > cycle_limit)
+        abort($sformatf("watchdog: the run is past %0d cycles", cycle_limit));
+      if (checks_on && $realtime - last_activity > STALL_LIMIT * period_ns)
+        abort($sformatf("watchdog: no command, beat or output for %0d cycles", STALL_LIMIT));
+    end
+  end
+
+  task automatic load_case(string name);
+    logic [51:0] stream_lines [MAX_LINES];
+    logic [35:0] expect_lines [MAX_LINES];
+    for (int i = 0; i < MAX_LINES; i++) begin
+      stream_lines[i] = '0;
+      expect_lines[i] = '0;
+    end
+    $readmemh({"tests/cases/", name, ".stream.hex"}, stream_lines);
+    $readmemh({"tests/cases/", name, ".expect.hex"}, expect_lines);
+    for (int i = 0; i < MAX_LINES && stream_lines[i] != 52'h8_0000_0000_0000; i++)
+      stream.push_back(stream_lines[i]);
+    for (int i = 0; i < MAX_LINES && expect_lines[i] != 36'h8_0000_0000; i++)
+      expected.push_back(expect_lines[i]);
+    if (stream.size() == 0 || stream.size() == MAX_LINES || expected.size() == MAX_LINES)
+      abort($sformatf("vectors of case %s are missing or lack their end entry", name));
+    parse_stream();
+    parse_expected();
+  endtask
+
+  function automatic int codewords_in_case();
+    int count;
+    count = 0;
+    foreach (packets[i])
+      if (packets[i].codeword && packets[i].good)
+        count++;
+    return count;
+  endfunction
+
+  // A hang guard only: every codeword gets far more than its decode time.
+  function automatic longint cycles_allowed();
+    longint total;
+    total = 20000;
+    foreach (packets[i])
+      total += packets[i].codeword && packets[i].good ? 8 * (1 << packets[i].log2n) + 2000 : 200;
+    return total;
+  endfunction
+
+  // RESETS
+  task automatic power_up();
+    rst_n = 0;
+    dmp_rst_n = 0;
+    repeat (LATENCY + 3) @(negedge clk);
+    checks_on = 1;
+    repeat (12) @(posedge clk);
+    @(posedge dmp_clk);
+    #0.1 dmp_rst_n = 1;
+    @(posedge clk);
+    #0.1 rst_n = 1;
+  endtask
+
+  // Hold rst_n for some cycles. At its release, the held beat and dec_tready
+  // go out in the first cycle after the reset.
+  task automatic core_reset(int cycles);
+    @(posedge clk);
+    #0.1 rst_n = 0;
+    repeat (cycles) @(posedge clk);
+    #0.1 rst_n = 1;
+    hold_at = -1;
+    monitor.ready_budget = -1;
+  endtask
+
+  task automatic demapper_reset(int cycles);
+    #0.1 dmp_rst_n = 0;
+    repeat (cycles) @(posedge dmp_clk);
+    #0.1 dmp_rst_n = 1;
+  endtask
+
+  // TRAFFIC
+  function automatic bit drained();
+    return send_queue.size() == 0 && waiting.size() == 0 && in_core.size() == 0 && outstanding() == 0
+           && !engine.in_codeword;
+  endfunction
+
+  task automatic wait_drained(int quiet);
+    int count;
+    count = 0;
+    while (count < quiet) begin
+      @(negedge clk);
+      count = drained() ? count + 1 : 0;
+    end
+  endtask
+
+  task automatic wait_started(int count_before);
+    while (started_count == count_before)
+      @(negedge clk);
+  endtask
+
+  // codewords of the case, smallest N first
+  function automatic void codewords_by_size(ref int ordered [$]);
+    ordered.delete();
+    for (int log2n = 5; log2n <= 10; log2n++)
+      foreach (packets[i])
+        if (packets[i].codeword && packets[i].good && packets[i].log2n == log2n)
+          ordered.push_back(i);
+  endfunction
+
+  task automatic run_stream();
+    foreach (packets[i])
+      send_queue.push_back(i);
+  endtask
+
+  // decode time of a codeword without the permutation waits
+  function automatic int codeword_time(int packet);
+    int size;
+    size = 1 << packets[packet].log2n;
+    return 2 * size + size / 4 * (packets[packet].log2n - 4) + 5 * packets[packet].k;
+  endfunction
+
+  // Four codewords, with dec_tready low for two codeword times from the first output.
+  task automatic run_backpressure();
+    run_stream();
+    while (!dec_tvalid)
+      @(negedge clk);
+    ready_hold = 1;
+    dmp_stall_seen = 0;
+    repeat (2 * codeword_time(0)) @(negedge clk);
+    stall_reaches_demapper: assert (dmp_stall_seen)
+    else error("dmp_tready never held the demapper back while dec_tready was low");
+    ready_hold = 0;
+  endtask
+
+  // The first codeword after power-up has list size 1, the next the full list size.
+  task automatic run_list_one();
+    int single_path;
+    int full_list;
+    single_path = -1;
+    full_list = -1;
+    foreach (packets[i]) begin
+      if (packets[i].codeword && packets[i].good && packets[i].list_size == 1 && single_path < 0)
+        single_path = i;
+      if (packets[i].codeword && packets[i].good && packets[i].list_size == PATHS && full_list < 0)
+        full_list = i;
+    end
+    if (single_path < 0 || full_list < 0)
+      abort("the case has no codeword of list size 1 or no codeword of the full list size");
+    by_tag = 1;
+    send_queue.push_back(single_path);
+    send_queue.push_back(full_list);
+    send_queue.push_back(single_path);
+  endtask
+
+  // Core reset alone, in four places, while the demapper side goes on.
+  task automatic run_core_reset();
+    int ordered [$];
+    int long_packet;
+    int next;
+    int count_before;
+    by_tag = 1;
+    codewords_by_size(ordered);
+    long_packet = ordered[ordered.size() - 1];
+    next = 0;
+
+    // mid-decode, with codewords waiting; the held last beat goes in the first cycle after
+    send_queue.push_back(long_packet);
+    send_queue.push_back(ordered[next++ % ordered.size()]);
+    hold_at = packets_sent + send_queue.size();
+    send_queue.push_back(ordered[next++ % ordered.size()]);
+    while (!(codeword_packet == long_packet && codeword_leaf >= (1 << packets[long_packet].log2n) / 2))
+      @(negedge clk);
+    core_reset(8);
+    wait_drained(50);
+
+    // during the output of a codeword, one beat taken
+    monitor.ready_budget = 1;
+    count_before = finished_count;
+    send_queue.push_back(long_packet);
+    send_queue.push_back(ordered[next++ % ordered.size()]);
+    while (!(monitor.ready_budget == 0 && dec_tvalid))
+      @(negedge clk);
+    core_reset(8);
+    wait_drained(50);
+
+    // at the first command of a codeword, with the next one waiting
+    count_before = started_count;
+    send_queue.push_back(ordered[next++ % ordered.size()]);
+    send_queue.push_back(ordered[next++ % ordered.size()]);
+    wait_started(count_before);
+    core_reset(6);
+    wait_drained(50);
+
+    // idle, with the last beat of a codeword in the first cycle after
+    hold_at = packets_sent + send_queue.size();
+    send_queue.push_back(ordered[next++ % ordered.size()]);
+    while (!(demapper.beat == packets[send_queue[0]].beats - 1))
+      @(negedge clk);
+    core_reset(6);
+  endtask
+
+  // Demapper reset alone, swept across the handover of a buffer: on the edge
+  // of the second-last beat, then 0 to 7 dmp_clk edges after the last beat,
+  // with the core idle and with the core decoding another codeword.
+  task automatic run_demapper_reset();
+    int ordered [$];
+    int positions [8] = '{-1, 0, 1, 2, 3, 4, 5, 7};
+    int long_packet;
+    int next;
+    int count_before;
+    by_tag = 1;
+    codewords_by_size(ordered);
+    long_packet = ordered[ordered.size() - 1];
+    next = 0;
+    for (int busy = 0; busy < 2; busy++) begin
+      foreach (positions[i]) begin
+        wait_drained(20);
+        if (busy) begin
+          count_before = started_count;
+          send_queue.push_back(long_packet);
+          wait_started(count_before);
+        end
+        target_packet = ordered[next++ % ordered.size()];
+        send_queue.push_back(target_packet);
+        send_queue.push_back(ordered[next++ % ordered.size()]);
+        @(posedge dmp_clk);
+        while (!(positions[i] < 0 ? target_penultimate_edge : target_last_edge))
+          @(posedge dmp_clk);
+        repeat (positions[i] > 0 ? positions[i] : 0) @(posedge dmp_clk);
+        demapper_reset(4);
+        target_packet = -1;
+      end
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    case_name = test_name;
+    if (test_name == "core_reset" || test_name == "dmp_reset")
+      case_name = "resets";
+    if (test_name == "list_one")
+      case_name = "lists";
+    void'($value$plusargs("case=%s", case_name));
+    if ($value$plusargs("seed=%d", seed)) begin
+      prng_state = 32'h1234_5678 ^ (32'(seed) * 32'h9e37_79b9);
+      gap_percent = 30;
+    end
+    void'($value$plusargs("gap=%d", gap_percent));
+    void'($value$plusargs("stall=%d", stall_percent));
+
+    load_case(case_name);
+    $display("NOTE  test %s on case %s: %0d packets, %0d codewords, %0d output packets", test_name, case_name,
+             packets.size(), codewords_in_case(), outputs.size());
+    cycle_limit = cycles_allowed();
+    if (test_name == "core_reset" || test_name == "dmp_reset")
+      cycle_limit += 400000;
+    if (test_name == "backpressure")
+      cycle_limit += 2 * codeword_time(0);
+
+    power_up();
+    case (test_name)
+      "backpressure": run_backpressure();
+      "list_one":     run_list_one();
+      "core_reset":   run_core_reset();
+      "dmp_reset":    run_demapper_reset();
+      default:        run_stream();
+    endcase
+    wait_drained(QUIET_CYCLES);
+
+    engine.report();
+    monitor.report();
+    if (waiting.size() != 0)
+      error($sformatf("%0d codewords accepted but never decoded", waiting.size()));
+    if (outstanding() != 0)
+      error($sformatf("%0d codewords accepted but never sent", outstanding()));
+    $display("NOTE  %0d codewords started, %0d output packets, %0d clk cycles", started_count, finished_count,
+             clk_cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,120 @@
+module demapper_driver (
+  input  logic        dmp_clk,
+  input  logic        dmp_rst_n,
+  input  logic        dmp_tready,
+  output logic [47:0] dmp_tdata,
+  output logic        dmp_tvalid,
+  output logic        dmp_tlast
+);
+
+  import bratsk_psu_tb_pkg::*;
+
+  localparam int STALL_CYCLES = 500;
+
+  int     beat = 0;                      // next beat of the packet at the head of the queue
+  bit     ready_seen = 0;                // dmp_tready as the coming edge sees it
+  int     reset_age = 0;
+  int     release_age = 6;
+  longint last_data_edge = -10;
+  int     refused = 0;
+
+  initial begin
+    dmp_tdata = '0;
+    dmp_tvalid = 0;
+    dmp_tlast = 0;
+  end
+
+  function automatic bit data_beat(int packet, int index);
+    return packets[packet].codeword && packets[packet].good && index > 0;
+  endfunction
+
+  function automatic void accepted();
+    int packet;
+    packet = send_queue[0];
+    last_activity = $realtime;
+    // each LLR and flag beat takes two buffer write cycles
+    if (data_beat(packet, beat)) begin
+      if (last_data_edge == dmp_cycle - 1)
+        error($sformatf("beats %0d and %0d of %s accepted on consecutive dmp_clk edges", beat - 1, beat,
+                        describe(packet)));
+      last_data_edge = dmp_cycle;
+    end
+    beat++;
+    if (beat == packets[packet].beats) begin
+      void'(send_queue.pop_front());
+      packets_sent++;
+      beat = 0;
+      if (packets[packet].codeword && packets[packet].good)
+        codeword_accepted(packet);
+    end
+  endfunction
+
+  function automatic void present();
+    int packet;
+    logic [51:0] word;
+    if (send_queue.size() == 0) begin
+      dmp_tvalid = 0;
+      return;
+    end
+    packet = send_queue[0];
+    if (hold_at == packets_sent && beat == packets[packet].beats - 1) begin
+      dmp_tvalid = 0;
+      return;
+    end
+    if (gap_percent > 0 && prng() % 100 < gap_percent) begin
+      dmp_tvalid = 0;
+      return;
+    end
+    word = stream[packets[packet].first + beat];
+    dmp_tdata = word[47:0];
+    dmp_tlast = word[48];
+    dmp_tvalid = 1;
+  endfunction
+
+  always @(negedge dmp_clk) begin
+    dmp_cycle++;
+    target_last_edge = 0;
+    target_penultimate_edge = 0;
+
+    if (!dmp_rst_n) begin
+      reset_age++;
+      release_age = 0;
+      if (checks_on && reset_age > LATENCY && dmp_tready)
+        error("dmp_tready high while dmp_rst_n is asserted");
+    end else begin
+      reset_age = 0;
+      if (release_age < 6) begin
+        release_age++;
+        if (checks_on && dmp_tready)
+          error($sformatf("dmp_tready high %0d dmp_clk cycles after the demapper reset", release_age));
+      end
+    end
+
+    // A demapper in reset sends nothing, and the packet it was sending starts again.
+    if (!dmp_rst_n || !checks_on) begin
+      dmp_tvalid = 0;
+      beat = 0;
+    end else if (!(dmp_tvalid && !ready_seen)) begin
+      present();
+    end
+
+    // Both sides are steady until the coming edge, so the transfer is known now.
+    if (dmp_tvalid && dmp_tready) begin
+      if (send_queue[0] == target_packet) begin
+        target_last_edge = beat == packets[target_packet].beats - 1;
+        target_penultimate_edge = beat == packets[target_packet].beats - 2;
+      end
+      accepted();
+    end
+
+    if (dmp_tvalid && !dmp_tready) begin
+      refused++;
+      if (refused >= STALL_CYCLES)
+        dmp_stall_seen = 1;
+    end else begin
+      refused = 0;
+    end
+    ready_seen = dmp_tready;
+  end
+
+endmodule
