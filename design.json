@@ -51,6 +51,10 @@
   "bench": {
     "top": "bratsk_psu_tb",
     "files": [
+      "tb/bratsk_psu_tb_pkg.sv",
+      "tb/engine_model.sv",
+      "tb/demapper_driver.sv",
+      "tb/output_monitor.sv",
       "tb/bratsk_psu_tb.sv"
     ],
     "inc": [
@@ -60,8 +64,20 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lists",
+      "+test=lengths +seed=3",
+      "+test=crc6pc +stall=30",
+      "+test=ksmall +seed=5",
+      "+test=failing +seed=2 +stall=50",
+      "+test=permutation",
+      "+test=backpressure",
+      "+test=malformed +seed=7 +stall=20",
+      "+test=core_reset",
+      "+test=dmp_reset",
+      "+test=list_one"
     ]
   },
   "spec": "doc/specification.rst",

@@ -110,6 +110,10 @@ Checks
        ``dmp_tready`` low while ``dmp_rst_n`` is asserted and for six
        ``dmp_clk`` cycles after
      - R5
+   * - free buffer
+     - while fewer than two codewords wait in buffers or decode, a refused
+       beat is taken within 40 ``dmp_clk`` cycles
+     - R7
    * - throughput
      - ``FIGURE codeword_cycles``, the largest count from one codeword's
        first command to the next one's, for back-to-back N = 1024 codewords
@@ -218,6 +222,9 @@ Where the interface document leaves room, the bench takes these readings:
   may be lost. A codeword still waiting in a full buffer must come out.
 - The survivor pair of a codeword is held from its first command to the
   acceptance of its last output beat.
+- A channel buffer is held from the acceptance of a codeword's last beat
+  to the codeword's last command, since the leaf flags are read from it
+  up to the end.
 - Only leaf N-1 goes without a decision. When frozen leaves follow the
   last information leaf, its decision is still due in c+6 (case
   ``malformed`` has such a codeword).
@@ -227,11 +234,12 @@ Where the interface document leaves room, the bench takes these readings:
 Results
 -------
 
-Verilator 5.046 with the flags of the sign-off bench build, on the RTL
-with all 20 files of ``rtl/``, from the project root. All twelve runs
-pass, in 7.5 s of CPU time together. The same runs also pass from random
-and all-ones starts (``+verilator+rand+reset+2`` and ``+1``) once the RTL's
-own assertions are left out (see the last section).
+``signoff run signoff/bratsk_psu.toml --only design,bench`` builds the
+bench with Verilator 5.046 on the RTL of ``rtl/`` and runs it from the
+project root. All twelve runs pass, in 6.6 s of CPU time together. The
+same runs also pass from random and all-ones starts
+(``+verilator+rand+reset+2`` and ``+1``) once the RTL's own assertions are
+left out (see the last section).
 
 .. list-table::
    :header-rows: 1
@@ -246,67 +254,75 @@ own assertions are left out (see the last section).
      - pass
      - 39,065
      - 6163
-     - 1.64
+     - 1.56
    * - ``+test=lists``
      - pass
      - 12,068
      -
-     - 0.43
+     - 0.47
    * - ``+test=lengths +seed=3``
      - pass
      - 15,205
      -
-     - 0.61
+     - 0.53
    * - ``+test=crc6pc +stall=30``
      - pass
      - 4,501
      -
-     - 0.22
+     - 0.12
    * - ``+test=ksmall +seed=5``
      - pass
      - 28,266
      - 3707
-     - 1.16
+     - 1.05
    * - ``+test=failing +seed=2 +stall=50``
      - pass
      - 3,624
      -
-     - 0.13
+     - 0.15
    * - ``+test=permutation``
      - pass
      - 18,497
      - 6163
-     - 0.70
+     - 0.74
    * - ``+test=backpressure``
      - pass
      - 16,528
      -
-     - 0.67
+     - 0.64
    * - ``+test=malformed +seed=7 +stall=20``
      - pass
      - 5,651
      -
-     - 0.33
+     - 0.18
    * - ``+test=core_reset``
      - pass
      - 4,748
      -
-     - 0.17
+     - 0.15
    * - ``+test=dmp_reset``
      - pass
      - 32,639
      -
-     - 1.26
+     - 0.82
    * - ``+test=list_one``
      - pass
      - 5,013
      -
-     - 0.20
+     - 0.21
 
 The workload figure of 6163 cycles equals the model's count
 (3584 + 5·511 + 24) and is 37 below the limit. ``ksmall`` measures only
 its back-to-back pair at small K, and ``lengths`` has no back-to-back
 N = 1024 pair, so it prints no figure.
+
+Sign-off's coverage check over the twelve runs gives 100% of the RTL's
+lines (862) and 99.8% of its branches (414 of 415). The branch left is the
+``test_mode`` side of the reset synchronizer, which these runs hold at 0.
+The mutant check has not judged the bench yet: with no mutant on, every
+run fails on the RTL as the mutant tool reads it, at the first bank read of
+slot 1 after a selection (slot 1's pointer row keeps bank 0 for stage 7).
+The same runs pass on the RTL in Verilator.
 
 Each check below was seen to fail on a bad input. The broken copies were
 made under ``build/`` and never kept.
@@ -336,6 +352,10 @@ made under ``build/`` and never kept.
      - dmp_reset
      - decision of leaf 27 of tag cb: slot 3 gets (3, 0), expected (1, 1),
        the list size of another header
+   * - channel input that starts a codeword only when both buffers are
+       free
+     - workload
+     - dmp_tready low for 40 dmp_clk cycles while a channel buffer is free
 
 Not checked
 -----------

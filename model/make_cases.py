@@ -63,7 +63,7 @@ def ends_at(words, last):
 def workload():
     # Es/N0 -1.5 dB: plain SC loses several of these, and the CRC picks a
     # path other than the best by metric in some
-    codewords = [Codeword(1024, 512, 16, CRC24C, 0x01 + index, -1.5, seed)
+    codewords = [Codeword(1024, 512, 13, CRC24C, 0x01 + index, -1.5, seed)
                  for index, seed in enumerate((201, 251, 204, 275, 209, 257))]
     results = [codeword.decode() for codeword in codewords]
     assert all(result.crc_pass and result.payload == codeword.payload
@@ -77,9 +77,9 @@ def lengths():
     codewords = [
         Codeword(1024, 300, 8, CRC24C, 0x21, 0.0, 301),
         Codeword(32, 16, 4, CRC6, 0x22, 6.0, 302, parity_count=3),
-        Codeword(64, 40, 16, CRC11, 0x23, 4.0, 303),
-        Codeword(1024, 512, 16, CRC11, 0x24, 0.0, 304),
-        Codeword(32, 20, 16, CRC11, 0x25, 6.0, 305),
+        Codeword(64, 40, 13, CRC11, 0x23, 4.0, 303),
+        Codeword(1024, 512, 13, CRC11, 0x24, 0.0, 304),
+        Codeword(32, 20, 13, CRC11, 0x25, 6.0, 305),
         Codeword(128, 64, 2, CRC24C, 0x26, 3.0, 306),
     ]
     for codeword in codewords:
@@ -90,7 +90,7 @@ def lengths():
 def lists():
     # List size steps both ways, 12 is not a power of two
     codewords = [Codeword(256, 128, list_size, CRC11, 0x31 + index, -2.0, 400 + index)
-                 for index, list_size in enumerate((16, 1, 12, 3, 16, 4, 1, 16))]
+                 for index, list_size in enumerate((13, 1, 12, 3, 13, 4, 1, 13))]
     return [codeword.packet() for codeword in codewords]
 
 
@@ -133,14 +133,14 @@ def pc_codeword(size, payload_length, list_size, tag, snr_db, seed):
 def crc6pc():
     codewords = [
         pc_codeword(64, 12, 8, 0x41, 3.0, 500),
-        pc_codeword(64, 19, 16, 0x42, 3.0, 510),
-        pc_codeword(128, 14, 16, 0x43, 1.0, 520),
+        pc_codeword(64, 19, 13, 0x42, 3.0, 510),
+        pc_codeword(128, 14, 13, 0x43, 1.0, 520),
         pc_codeword(128, 17, 8, 0x44, 1.0, 530),
-        pc_codeword(256, 19, 16, 0x45, -1.0, 540),
+        pc_codeword(256, 19, 13, 0x45, -1.0, 540),
         pc_codeword(256, 12, 8, 0x46, -1.0, 550),
         pc_codeword(32, 12, 8, 0x47, 6.0, 560),
-        pc_codeword(64, 17, 16, 0x48, 3.0, 570),
-        pc_codeword(128, 12, 16, 0x49, 1.0, 580),
+        pc_codeword(64, 17, 13, 0x48, 3.0, 570),
+        pc_codeword(128, 12, 13, 0x49, 1.0, 580),
     ]
     for codeword in codewords:
         assert codeword.kinds.count(model.PARITY) == 3
@@ -157,10 +157,10 @@ def crc6pc():
 
 def ksmall():
     codewords = [
-        Codeword(1024, 25, 16, CRC24C, 0x51, -6.0, 601),
-        Codeword(1024, 12, 16, CRC11, 0x52, -6.0, 602),
-        Codeword(1024, 512, 16, CRC24C, 0x53, -1.0, 603),
-        Codeword(512, 512, 16, CRC11, 0x54, 8.0, 604),
+        Codeword(1024, 25, 13, CRC24C, 0x51, -6.0, 601),
+        Codeword(1024, 12, 13, CRC11, 0x52, -6.0, 602),
+        Codeword(1024, 512, 13, CRC24C, 0x53, -1.0, 603),
+        Codeword(512, 512, 13, CRC11, 0x54, 8.0, 604),
         Codeword(512, 25, 4, CRC24C, 0x55, -4.0, 605),
         Codeword(512, 512, 8, CRC24C, 0x56, 8.0, 606),
         Codeword(512, 7, 2, CRC6, 0x57, -4.0, 607),
@@ -187,9 +187,9 @@ def moved_waits(codeword):
 
 def permutation():
     codewords = [
-        Codeword(1024, 512, 16, CRC24C, 0x61, -2.0, 701),
-        Codeword(1024, 256, 16, CRC11, 0x62, -4.0, 702),
-        Codeword(1024, 400, 16, CRC24C, 0x63, -2.5, 703),
+        Codeword(1024, 512, 13, CRC24C, 0x61, -2.0, 701),
+        Codeword(1024, 256, 13, CRC11, 0x62, -4.0, 702),
+        Codeword(1024, 400, 13, CRC24C, 0x63, -2.5, 703),
     ]
     moved = [leaf for codeword in codewords for leaf in moved_waits(codeword)]
     assert len(moved) >= 6 and any(leaf % 64 == 31 for leaf in moved), moved
@@ -223,7 +223,7 @@ def malformed_case():
                          ("K 6 with CRC6", model.Header(64, 6, 4, CRC6, 0x7F)),
                          ("K 513 at N 1024", model.Header(1024, 513, 4, CRC24C, 0x7F)),
                          ("list size 0", model.Header(64, 20, 0, CRC11, 0x7F)),
-                         ("list size 17", model.Header(64, 20, 17, CRC11, 0x7F)),
+                         ("list size 14", model.Header(64, 20, 14, CRC11, 0x7F)),
                          ("CRC type 3", model.Header(64, 20, 4, 3, 0x7F))):
         packets.append(malformed(note, ends_at([header.word()] + body, len(body))))
 
@@ -263,7 +263,7 @@ def malformed_case():
     # Back to the reset values
     packets.append(config(1, 1))
     packets.append(Codeword(128, 64, 8, CRC11, 0x77, -6.0, 804).packet())
-    packets.append(Codeword(256, 100, 16, CRC24C, 0x78, 1.0, 806).packet())
+    packets.append(Codeword(256, 100, 13, CRC24C, 0x78, 1.0, 806).packet())
 
     block = model.BlockModel()
     for _, beats in packets:
@@ -279,16 +279,16 @@ def malformed_case():
 
 
 def backpressure():
-    codewords = [Codeword(512, 256, 16, CRC24C, 0xB1 + index, -1.0, 900 + index)
+    codewords = [Codeword(512, 256, 13, CRC24C, 0xB1 + index, -1.0, 900 + index)
                  for index in range(4)]
     return [codeword.packet() for codeword in codewords]
 
 
 def resets():
-    shapes = [(64, 20, 4, CRC11), (128, 48, 8, CRC24C), (256, 100, 16, CRC11),
-              (64, 30, 1, CRC6), (128, 64, 16, CRC11), (256, 64, 12, CRC24C),
-              (64, 12, 16, CRC11), (128, 30, 3, CRC6), (256, 128, 8, CRC11),
-              (64, 40, 2, CRC24C), (128, 80, 16, CRC11), (256, 32, 5, CRC6)]
+    shapes = [(64, 20, 4, CRC11), (128, 48, 8, CRC24C), (256, 100, 13, CRC11),
+              (64, 30, 1, CRC6), (128, 64, 13, CRC11), (256, 64, 12, CRC24C),
+              (64, 12, 13, CRC11), (128, 30, 3, CRC6), (256, 128, 8, CRC11),
+              (64, 40, 2, CRC24C), (128, 80, 13, CRC11), (256, 32, 5, CRC6)]
     codewords = [Codeword(size, k, list_size, crc_type, 0xC1 + index, 3.0, 1000 + index)
                  for index, (size, k, list_size, crc_type) in enumerate(shapes)]
     for codeword in codewords:
@@ -303,6 +303,13 @@ def failing():
     return [bad.packet(), good.packet()]
 
 
+def reset_x():
+    # list size 1 first, so that the banks of slots 1 and up stay gated, then the full list
+    first = Codeword(64, 20, 1, CRC11, 0xD1, 3.0, 1201)
+    second = Codeword(64, 20, model.LIST_SIZE, CRC11, 0xD2, 3.0, 1202)
+    return [first.packet(), second.packet()]
+
+
 CASES = [
     ("workload", workload),
     ("lengths", lengths),
@@ -314,6 +321,7 @@ CASES = [
     ("backpressure", backpressure),
     ("resets", resets),
     ("failing", failing),
+    ("reset_x", reset_x),
 ]
 
 

@@ -6,7 +6,7 @@ import sys
 LLR_MAX = 31
 METRIC_MAX = 1023
 METRIC_STEP = 512
-LIST_SIZE = 16
+LIST_SIZE = 13
 LLR_SCALE = 8  # quantized LLR of a noiseless symbol
 
 FROZEN = 0

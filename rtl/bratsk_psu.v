@@ -1,6 +1,6 @@
 // Path-selection and list-management block of the CRC-aided list SC polar decoder.
 module bratsk_psu #(
-  parameter LIST_SIZE = 16
+  parameter LIST_SIZE = 13
 ) (
   input                      clk,
   input                      rst_n,

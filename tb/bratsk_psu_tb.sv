@@ -81,6 +81,7 @@ module bratsk_psu_tb;
   demapper_driver demapper (
     .dmp_clk        (dmp_clk),
     .dmp_rst_n      (dmp_rst_n),
+    .rst_n          (rst_n),
     .dmp_tready     (dmp_tready),
     .dmp_tdata      (dmp_tdata),
     .dmp_tvalid     (dmp_tvalid),

@@ -1,6 +1,6 @@
 package bratsk_psu_tb_pkg;
 
-  localparam int PATHS = 16;
+  localparam int PATHS = 13;
   localparam int MAX_LINES = 16384;
   localparam int LATENCY = 3;            // samples from a reset port edge to the ports reacting
 
@@ -242,6 +242,7 @@ package bratsk_psu_tb_pkg;
   bit  target_last_edge = 0;             // its last beat is accepted at the coming dmp_clk edge
   bit  target_penultimate_edge = 0;
   int  codeword_leaf = -1;               // leaf reached in the codeword in decode
+  bit  decoding = 0;                     // a codeword holds its channel buffer in the core
   int  codeword_packet = -1;
   bit  dmp_stall_seen = 0;               // a long run of dmp_tvalid high with dmp_tready low
 

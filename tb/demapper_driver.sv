@@ -1,6 +1,7 @@
 module demapper_driver (
   input  logic        dmp_clk,
   input  logic        dmp_rst_n,
+  input  logic        rst_n,
   input  logic        dmp_tready,
   output logic [47:0] dmp_tdata,
   output logic        dmp_tvalid,
@@ -10,6 +11,7 @@ module demapper_driver (
   import bratsk_psu_tb_pkg::*;
 
   localparam int STALL_CYCLES = 500;
+  localparam int FREE_LIMIT = 40;        // handshake round trip with margin
 
   int     beat = 0;                      // next beat of the packet at the head of the queue
   bit     ready_seen = 0;                // dmp_tready as the coming edge sees it
@@ -17,6 +19,7 @@ module demapper_driver (
   int     release_age = 6;
   longint last_data_edge = -10;
   int     refused = 0;
+  int     starved = 0;                   // beat refused while a buffer is free
 
   initial begin
     dmp_tdata = '0;
@@ -113,6 +116,20 @@ module demapper_driver (
         dmp_stall_seen = 1;
     end else begin
       refused = 0;
+    end
+
+    // A codeword waiting in a buffer or in decode holds a buffer, so with
+    // fewer than two of them the writer must take beats again within a
+    // handshake round trip.
+    if (dmp_tvalid && !dmp_tready && release_age >= 6 && rst_n
+        && waiting.size() + (decoding ? 1 : 0) < 2)
+      starved++;
+    else
+      starved = 0;
+    free_buffer: assert (starved < FREE_LIMIT)
+    else begin
+      error($sformatf("dmp_tready low for %0d dmp_clk cycles while a channel buffer is free", starved));
+      starved = 0;
     end
     ready_seen = dmp_tready;
   end

@@ -257,6 +257,7 @@ module engine_model (
     plan_codeword();
     position = 0;
     in_codeword = 1;
+    decoding = 1;
     last_leaf_kind = -1;
 
     active = 1;
@@ -522,6 +523,7 @@ module engine_model (
     position++;
     if (position == plan_size) begin
       in_codeword = 0;
+      decoding = 0;
       previous_complete = 1;
       previous_last_time = $realtime;
     end
@@ -558,6 +560,7 @@ module engine_model (
     // The codeword in decode is gone once the core reset has acted.
     if (reset_age == LATENCY + 1) begin
       in_codeword = 0;
+      decoding = 0;
       previous_complete = 0;
       if (checks_on)
         core_reset_drops();
