@@ -1,0 +1,57 @@
+export DESIGN_NAME     = bratsk_psu
+export DESIGN_NICKNAME = bratsk_psu
+export PLATFORM        = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# SOURCES
+# The file list is the one that sign-off reads, so that both see the same RTL.
+DESIGN_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))')
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/func.sdc
+
+# The RTL's own LIST_SIZE is the design. A trial of another list size overrides
+# it from the command line (make synth LIST_SIZE=12 FLOW_DIR=build/flow_12).
+ifdef LIST_SIZE
+export VERILOG_TOP_PARAMS = LIST_SIZE $(LIST_SIZE)
+endif
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+# Map at the slow corner with LVT first, so that flops and clock buffers are LVT.
+export CORNER         = WC
+export ASAP7_USE_VT   = LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1162.57
+
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN. The platform overwrites
+# DONT_USE_CELLS, so the top Makefile passes this list on the command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
+
+# FLOORPLAN
+# The pin channel width is the narrowest that global routing has carried without
+# overflow (runs/r01_global_route.rst). The port strip (30 rows) holds the
+# engine port registers above the north bank row, and the crossbar rows (75 rows)
+# lie between the two bank rows.
+export CORE_UTILIZATION  = 48
+export CORE_ASPECT_RATIO = 1.3
+export MACRO_HALO        = 1.0
+export PIN_CHANNEL_WIDTH = 4.0
+export PORT_STRIP_HEIGHT = 8.1
+export CROSSBAR_HEIGHT   = 20.25
+
+# PLACEMENT AND ROUTING
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export SCAN_CHAINS           = 8
+
+# The placer raises the density to the lowest that the rows allow.
+export PLACE_DENSITY         = 0.62

@@ -1,0 +1,85 @@
+Flow runs
+=========
+
+These are the runs of the flow through placement, each on the RTL of its
+time with the list size set from the command line (``make place
+LIST_SIZE=n FLOW_DIR=build/flow_n``). Slack is setup at SS in functional
+mode, with ideal clocks because no run has reached the clock tree yet. It is
+taken from placement parasitics at placement and from global-route
+parasitics at global route. The macros have typical views only and carry the
+10% derate, so every slack here is an estimate. Area is the placed standard
+cells with the taps. Hold, DRC and routed overflow wait for the clock tree
+and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 14 10 10 8 10 8 10
+
+   * - run
+     - list size
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um²)
+   * - r01
+     - 12
+     - global route
+     - +215.6 placed, -167.0 routed
+     - 0 placed, -5734 routed
+     - not run
+     - 180
+     - not run
+     - 5,968
+   * - r02
+     - 13
+     - placement
+     - +94.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,695
+   * - r03
+     - 16
+     - placement
+     - +82.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,035
+   * - r04
+     - 13
+     - placement
+     - +133.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,719
+   * - r05
+     - 16
+     - placement
+     - +133.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,334
+
+r05 is ``make ci-flow`` on the RTL as it stands, at its own list size of 16:
+synthesis, placement, the floorplan check and the early sign-off run took
+24 minutes on 8 threads. It placed 71,842 cells and 2,485 taps in a core of
+197.96 x 152.28 um, the check passed and the early run ended in SIGNOFF
+PARTIAL with lock, placement, exceptions, constrained and sdc passed.
+
+Records:
+
+- ``r01_global_route.rst``: the one global route, the pin channel width that
+  the floorplan check holds, and the supply connection of late cells.
+- ``r02_list_size.rst``: cell counts from 12 to 16 paths, the list size that
+  comes nearest the planned 50,000 placed cells, and the second floorplan
+  (r04), with the layout picture ``r04_list13_placed.png``.
