@@ -89,3 +89,20 @@ layout-image: $(RESULTS)/3_4_detail_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# VERIFICATION
+.PHONY: ci model-test function reset-check
+
+model-test:
+	python3 model/test_model.py
+
+function:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants
+
+reset-check:
+	scripts/reset_check.sh
+
+# Continuous integration: the model, sign-off's function checks, the reset
+# check and the flow through placement with the early sign-off.
+ci:
+	scripts/ci.sh

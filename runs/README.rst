@@ -69,12 +69,31 @@ and detailed routing.
      - not run
      - not run
      - 9,334
+   * - r06
+     - 13
+     - placement
+     - +136.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,886
 
 r05 is ``make ci-flow`` on the RTL as it stands, at its own list size of 16:
 synthesis, placement, the floorplan check and the early sign-off run took
 24 minutes on 8 threads. It placed 71,842 cells and 2,485 taps in a core of
 197.96 x 152.28 um, the check passed and the early run ended in SIGNOFF
 PARTIAL with lock, placement, exceptions, constrained and sdc passed.
+
+r06 is ``make ci-flow`` on commit 64004e2, the first with ``LIST_SIZE`` 13
+as the RTL's default: 52,353 synthesized cells, 51,958 placed cells and
+2,120 taps (scripts/cell_share.tcl), 13.3% of them SLVT, in a core of
+176.90 x 136.08 um (die 181.22 x 140.40 um) at 48.4% utilization. The floorplan
+check passed, and the early run ended in SIGNOFF PARTIAL with lock,
+placement, exceptions, constrained and sdc passed. The worst setup path
+(+136.4 ps) runs from a leaf-LLR input register through the candidate metric
+into a comparison register of the selection unit. The picture is
+``r06_placed.png``.
 
 Records:
 
