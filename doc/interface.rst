@@ -7,7 +7,7 @@ computes the LLRs of every list path. This block feeds it channel and
 upper-stage LLRs, ranks the paths at every information bit, copies pointers
 and keeps the survivor record, then traces back, checks the CRC and sends
 the decoded bits. This document gives what is seen at the ports, fully
-enough to verify the block from. The numbers are those of ``LIST_SIZE`` = 16.
+enough to verify the block from. The port widths are those of ``LIST_SIZE`` = 13, the value of this block.
 
 Conventions
 -----------
@@ -63,7 +63,7 @@ Ports
      - out
      - clk
      - 4-LLR output chunk within the node, 0 to 2^s/4 - 1; 0 for s of 2 and below
-   * - ``eng_rd_data[767:0]``
+   * - ``eng_rd_data[623:0]``
      - out
      - clk
      - 48 bits per core: eight parent LLRs, valid with a command whose ``eng_cmd_src`` is 0
@@ -71,7 +71,7 @@ Ports
      - in
      - clk
      - result of the command two cycles earlier
-   * - ``eng_res_data[383:0]``
+   * - ``eng_res_data[311:0]``
      - in
      - clk
      - 24 bits per core: four output LLRs, or the leaf LLR in the low six bits
@@ -79,11 +79,11 @@ Ports
      - out
      - clk
      - a decision rides with this cycle's command
-   * - ``eng_dec_parent[63:0]``
+   * - ``eng_dec_parent[51:0]``
      - out
      - clk
      - 4 bits per slot: the slot whose path the slot continues
-   * - ``eng_dec_bit[15:0]``
+   * - ``eng_dec_bit[12:0]``
      - out
      - clk
      - 1 bit per slot: the value of the decided leaf
@@ -230,7 +230,7 @@ five cycles, and each permutation wait one more.
 Selection
 ~~~~~~~~~
 
-The list size of a codeword (L_cw, 1 to 16) comes from its header. At the
+The list size of a codeword (L_cw, 1 to ``LIST_SIZE``) comes from its header. At the
 first command of a codeword, one path is active: slot 0 with metric 0.
 
 - Frozen leaf: each active slot's metric grows by ``|λ|`` when λ < 0.
@@ -279,7 +279,7 @@ is a descriptor, whose type is in bits 47:44.
      - information bits with CRC, crc_len+1 to min(512, N)
    * - 29:25
      - list size
-     - 1 to 16
+     - 1 to ``LIST_SIZE``
    * - 24:23
      - CRC type
      - 0: CRC6, 1: CRC11, 2: CRC24C (TS 38.212, section 5.1)

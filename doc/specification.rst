@@ -55,14 +55,14 @@ Units
    * - bank interface
      - ``bank_interface``
      - read address broadcast, write data and masks, read and clock enables
-       of the 16 LLR banks
+       of the LLR banks, one per slot
    * - pointer table
      - ``pointer_table``
      - the bank that holds each path's stages 9 to 6, and the reference
        count of every (bank, stage) slice
    * - pointer crossbar
      - ``pointer_crossbar``
-     - for each core a 17:1 select of 48 bits (16 banks and the channel)
+     - for each core a select of 48 bits from its banks and the channel (14:1 at a list size of 13)
        into the engine port register
    * - selection unit
      - ``selection_unit``
@@ -174,7 +174,7 @@ Memories
      - master
      - clocks
      - contents
-   * - 16 LLR banks (``g_bank``)
+   * - 13 LLR banks (``g_bank``)
      - fakeregfile_128x64
      - ``clk`` on both ports
      - stages 9 to 6 of one path, 8 LLRs (48 bits) a word, written as
@@ -283,14 +283,15 @@ Floorplan
 
 The outline is a 1.3:1 rectangle, long edge north, sized from the first
 synthesis so that the standard cells fill 48% of the core area left beside
-the macros. The macros take 18 x 280.9 um² (8.36 x 33.6 um) plus
-4 x 1404.5 um² (16.72 x 84 um), 10,675 um² in all. With A_cells of
-standard-cell area the core area is A_cells / 0.48 + 10,675 um². The plan's
-6,300 um² of cells give about 23,800 um², near 176 x 135 um. The figures of
-the placed runs are in runs/.
+the macros. At a list size of 13 the macros take 15 x 280.9 um²
+(8.36 x 33.6 um) plus 4 x 1404.5 um² (16.72 x 84 um), 9,831 um² in all.
+With A_cells of standard-cell area the core area is A_cells / 0.48 +
+9,831 um². The 6,829 um² of cells of run r06 (scan flops included) give
+24,058 um², so the core is 176.90 x 136.08 um and the die, with its margin,
+181.22 x 140.40 um.
 
-- The banks form two rows of eight, each row with one channel buffer at its
-  west end, next to the demapper input. Banks stand in mirrored pairs with
+- The banks form two rows (seven and six at a list size of 13), each row
+  with one channel buffer at its west end, next to the demapper input. Banks stand in mirrored pairs with
   their pin edges facing a shared channel. Their pins are on M4 along one
   33.6 um edge, so they are never turned by 90 degrees.
 - The crossbar lies in the cell rows between the two bank rows, where every
@@ -322,8 +323,8 @@ Power grid
 
 M1 and M2 carry the rails, M5 and M6 the straps (M5 over the macros meets
 their M4 supply pins), and M8 and M9 the straps that are the block's supply
-pins. Signals use M2 to M7. At full load the macros draw 18 x 3 mW plus
-4 x 5 mW = 74 mW, on top of the logic's share. The grid is sized for at
+pins. Signals use M2 to M7. At full load the macros draw 15 x 3 mW plus
+4 x 5 mW = 65 mW, on top of the logic's share. The grid is sized for at
 most 3% static drop per rail. In the chip the IR-drop limit is shared
 between the block and the top, since their drops add, so the block keeps
 its own drop well under the 3%.
@@ -332,5 +333,10 @@ Parameters
 ----------
 
 ``LIST_SIZE`` (12 to 16) sets the number of LLR banks, cores and slots. It
-is set to the value whose placed cell count comes nearest 50,000. A
-codeword's header may ask for any list size from 1 to ``LIST_SIZE``.
+is set to the value whose placed cell count comes nearest 50,000. The
+synthesized counts were 45,038 at 12, 50,889 at 13, 57,228 at 14, 63,741 at
+15 and 78,162 at 16, and 13 placed at 50,435 cells before the clock tree
+(runs/, record r02), so ``LIST_SIZE`` is 13. The block then has 13 LLR banks
+and 18 register-file macros in all, four fewer than the plan's 16-path count
+of 22 macros. A codeword's header may ask for any list size from 1 to
+``LIST_SIZE``.

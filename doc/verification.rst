@@ -2,7 +2,7 @@ Verification
 ============
 
 The testbench ``bratsk_psu_tb`` drives one ``bratsk_psu`` with its default
-parameters from the ports alone. It plays the LLR engine, the demapper and
+parameters (``LIST_SIZE`` = 13) from the ports alone. It plays the LLR engine, the demapper and
 the consumer of decoded bits, and it checks the block against the document
 "Interface of bratsk_psu" alone, never against the RTL's own choices. The
 stimulus and the expected output come from the reference model through the
@@ -23,7 +23,7 @@ Testbench
      - clocks, resets, the traffic of each run, watchdog and verdict
    * - ``engine_model``
      - ``tb/engine_model.sv``
-     - sixteen SC cores, a copy of every path's bank stages, the schedule,
+     - one SC core per path, a copy of every path's bank stages, the schedule,
        the selection and the engine protocol checks
    * - ``demapper_driver``
      - ``tb/demapper_driver.sv``
@@ -86,7 +86,7 @@ Checks
        next cycle; a parity-check decision rides on that command
      - R1
    * - decision values
-     - parent and bit of all 16 slots against the selection model, slots
+     - parent and bit of every slot against the selection model, slots
        beyond the list (own slot, 0)
      - R3, R4
    * - read data
@@ -139,12 +139,12 @@ Runs
      - finding
    * - ``+test=workload``
      - workload
-     - six N = 1024, K = 512, L = 16 codewords back to back, no gaps,
+     - six N = 1024, K = 512, L = 13 codewords back to back, no gaps,
        ``dec_tready`` high; gives the activity for power
      - R1, R2
    * - ``+test=lists``
      - lists
-     - list sizes 16, 1, 12, 3, 16, 4, 1, 16 back to back
+     - list sizes 13, 1, 12, 3, 13, 4, 1, 13 back to back
      - R3
    * - ``+test=lengths +seed=3``
      - lengths
@@ -195,8 +195,8 @@ Runs
      - R5
    * - ``+test=list_one``
      - lists
-     - a list size 1 codeword straight after power-up, then one of list
-       size 16, then list size 1 again
+     - a list size 1 codeword straight after power-up, then one of the
+       full list size, then list size 1 again
      - R8
 
 The reset runs match outputs by tag, since the order of codewords that
@@ -230,13 +230,15 @@ Where the interface document leaves room, the bench takes these readings:
   ``malformed`` has such a codeword).
 - At a parity-check leaf the decision of a slot beyond the active list is
   (own slot, 0).
+- A descriptor's list size may run from 1 to ``LIST_SIZE``, so with the
+  default of 13 a list size of 14 to 16 makes the packet malformed.
 
 Results
 -------
 
 ``signoff run signoff/bratsk_psu.toml --only design,bench`` builds the
 bench with Verilator 5.046 on the RTL of ``rtl/`` and runs it from the
-project root. All twelve runs pass, in 6.6 s of CPU time together. The
+project root. All twelve runs pass, in 4.6 s of CPU time together. The
 same runs also pass from random and all-ones starts
 (``+verilator+rand+reset+2`` and ``+1``) once the RTL's own assertions are
 left out (see the last section).
@@ -252,64 +254,64 @@ left out (see the last section).
      - CPU s
    * - ``+test=workload``
      - pass
-     - 39,065
+     - 39,062
      - 6163
-     - 1.56
+     - 0.83
    * - ``+test=lists``
      - pass
-     - 12,068
+     - 12,065
      -
-     - 0.47
+     - 0.31
    * - ``+test=lengths +seed=3``
      - pass
-     - 15,205
+     - 15,202
      -
-     - 0.53
+     - 0.40
    * - ``+test=crc6pc +stall=30``
      - pass
-     - 4,501
+     - 4,499
      -
-     - 0.12
+     - 0.13
    * - ``+test=ksmall +seed=5``
      - pass
      - 28,266
      - 3707
-     - 1.05
+     - 0.82
    * - ``+test=failing +seed=2 +stall=50``
      - pass
      - 3,624
      -
-     - 0.15
+     - 0.10
    * - ``+test=permutation``
      - pass
-     - 18,497
+     - 18,494
      - 6163
-     - 0.74
+     - 0.45
    * - ``+test=backpressure``
      - pass
-     - 16,528
+     - 16,522
      -
-     - 0.64
+     - 0.50
    * - ``+test=malformed +seed=7 +stall=20``
      - pass
-     - 5,651
+     - 5,649
      -
-     - 0.18
+     - 0.16
    * - ``+test=core_reset``
      - pass
-     - 4,748
+     - 4,745
      -
-     - 0.15
+     - 0.10
    * - ``+test=dmp_reset``
      - pass
-     - 32,639
+     - 32,618
      -
-     - 0.82
+     - 0.65
    * - ``+test=list_one``
      - pass
      - 5,013
      -
-     - 0.21
+     - 0.15
 
 The workload figure of 6163 cycles equals the model's count
 (3584 + 5·511 + 24) and is 37 below the limit. ``ksmall`` measures only
@@ -317,12 +319,22 @@ its back-to-back pair at small K, and ``lengths`` has no back-to-back
 N = 1024 pair, so it prints no figure.
 
 Sign-off's coverage check over the twelve runs gives 100% of the RTL's
-lines (862) and 99.8% of its branches (414 of 415). The branch left is the
+lines (866) and 99.8% of its branches (418 of 419). The branch left is the
 ``test_mode`` side of the reset synchronizer, which these runs hold at 0.
-The mutant check has not judged the bench yet: with no mutant on, every
+
+The mutant check does not judge the bench yet. With no mutant on, every
 run fails on the RTL as the mutant tool reads it, at the first bank read of
-slot 1 after a selection (slot 1's pointer row keeps bank 0 for stage 7).
-The same runs pass on the RTL in Verilator.
+slot 1 after a selection: the indexed write ``pointer[4*own_slice +: 4]``
+in ``pointer_table`` takes effect only for stage 6 there, so slot 1's row
+keeps bank 0 for stage 7. The same runs pass on the RTL in Verilator. With
+that one write spelled out as a case statement, the check passes with 26
+of 30 mutants caught (the bar is 26) and 18 of 20 in control logic. The
+survivors are the buffer turn of ``channel_input``, which only changes
+which free buffer is filled, a bank clock enable, the ``test_mode`` side
+of the core reset synchronizer, and bit 2 of a final metric in the
+survivor record. The last could be caught by a codeword whose frozen
+leaves after the last information leaf reorder two paths that both pass
+the CRC.
 
 Each check below was seen to fail on a bad input. The broken copies were
 made under ``build/`` and never kept.
@@ -369,7 +381,7 @@ Not checked
   ``eng_cmd_src`` 1.
 - When exactly ``dmp_tready`` falls for lack of a free buffer, beyond the
   rules listed above.
-- ``LIST_SIZE`` other than 16.
+- ``LIST_SIZE`` other than its default. The bench's ``PATHS`` must equal it.
 - The ``halve`` flag beyond its echo in the status beat.
 - Assertions inside the RTL are not the bench's. From a random or
   all-ones start, those in ``pointer_table`` and ``bank_interface`` fire

@@ -41,20 +41,24 @@ module pointer_table #(
     for (r = 0; r < LIST_SIZE; r = r + 1) begin : g_row
       localparam [3:0] OWN = r;
 
-      reg [15:0] pointer;
+      reg  [15:0] pointer;
+      wire [15:0] kept = select_write ? parent_row[16*r +: 16] : pointer;
+      wire [15:0] next_pointer;
 
       assign row[16*r +: 16] = pointer;
       assign parent_row[16*r +: 16] = row[16*select_parent[4*r +: 4] +: 16];
 
+      // one slice at a time, because a variable part-select write was read
+      // differently by the synthesis front end and by the simulator
+      for (k = 0; k < 4; k = k + 1) begin : g_slice
+        assign next_pointer[4*k +: 4] = (own_write && own_slice == k) ? OWN : kept[4*k +: 4];
+      end
+
       always @(posedge clock) begin
-        if (!reset_n | restart) begin
+        if (!reset_n | restart)
           pointer <= {4{OWN}};
-        end else begin
-          if (select_write)
-            pointer <= parent_row[16*r +: 16];
-          if (own_write)
-            pointer[4*own_slice +: 4] <= OWN;
-        end
+        else
+          pointer <= next_pointer;
       end
 
       assign slice_entry[4*r +: 4] = pointer[4*issue_parent_slice +: 4];

@@ -7,12 +7,12 @@ module engine_model (
   input  logic         eng_cmd_src,
   input  logic [3:0]   eng_cmd_stage,
   input  logic [6:0]   eng_cmd_offset,
-  input  logic [767:0] eng_rd_data,
+  input  logic [48*bratsk_psu_tb_pkg::PATHS-1:0] eng_rd_data,
   input  logic         eng_dec_valid,
-  input  logic [63:0]  eng_dec_parent,
-  input  logic [15:0]  eng_dec_bit,
+  input  logic [4*bratsk_psu_tb_pkg::PATHS-1:0]  eng_dec_parent,
+  input  logic [bratsk_psu_tb_pkg::PATHS-1:0]    eng_dec_bit,
   output logic         eng_res_valid,
-  output logic [383:0] eng_res_data
+  output logic [24*bratsk_psu_tb_pkg::PATHS-1:0] eng_res_data
 );
 
   import bratsk_psu_tb_pkg::*;
@@ -32,7 +32,7 @@ module engine_model (
 
   // RESULT PIPELINE
   logic          pipe_valid [2];
-  logic [383:0]  pipe_data [2];
+  logic [24*PATHS-1:0] pipe_data [2];
 
   // SCHEDULE OF THE CODEWORD IN DECODE
   logic [3:0]    plan_stage [MAX_COMMANDS];
@@ -353,8 +353,8 @@ module engine_model (
   endfunction
 
   // ENGINE ARITHMETIC
-  function automatic logic [383:0] compute();
-    logic [383:0] data;
+  function automatic logic [24*PATHS-1:0] compute();
+    logic [24*PATHS-1:0] data;
     int stage;
     int parent;
     int half;
@@ -491,9 +491,9 @@ module engine_model (
   endfunction
 
   // ONE COMMAND
-  function automatic logic [383:0] take_command();
+  function automatic logic [24*PATHS-1:0] take_command();
     bit start;
-    logic [383:0] data;
+    logic [24*PATHS-1:0] data;
     start = !in_codeword;
     if (start) begin
       if (!open_codeword()) begin
@@ -543,7 +543,7 @@ module engine_model (
   always @(negedge clk) begin
     clk_cycle++;
     eng_res_valid = pipe_valid[1];
-    eng_res_data = pipe_valid[1] ? pipe_data[1] : {12{32'(next_noise())}};
+    eng_res_data = pipe_valid[1] ? pipe_data[1] : (24 * PATHS)'({12{32'(next_noise())}});
     pipe_valid[1] = pipe_valid[0];
     pipe_data[1] = pipe_data[0];
     pipe_valid[0] = 0;
