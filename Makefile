@@ -106,3 +106,7 @@ reset-check:
 # check and the flow through placement with the early sign-off.
 ci:
 	scripts/ci.sh
+
+# Slack of the selection stages and of the channel read path at placement
+stage-slack: $(RESULTS)/3_4_detail_place.odb
+	STAGE_INPUT=3_4_detail_place.odb $(OPENROAD) scripts/stage_slack.tcl 2>&1 | tee $(LOGS)/stage_slack.log

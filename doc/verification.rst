@@ -322,19 +322,28 @@ Sign-off's coverage check over the twelve runs gives 100% of the RTL's
 lines (866) and 99.8% of its branches (418 of 419). The branch left is the
 ``test_mode`` side of the reset synchronizer, which these runs hold at 0.
 
-The mutant check does not judge the bench yet. With no mutant on, every
-run fails on the RTL as the mutant tool reads it, at the first bank read of
-slot 1 after a selection: the indexed write ``pointer[4*own_slice +: 4]``
-in ``pointer_table`` takes effect only for stage 6 there, so slot 1's row
-keeps bank 0 for stage 7. The same runs pass on the RTL in Verilator. With
-that one write spelled out as a case statement, the check passes with 26
-of 30 mutants caught (the bar is 26) and 18 of 20 in control logic. The
-survivors are the buffer turn of ``channel_input``, which only changes
-which free buffer is filled, a bank clock enable, the ``test_mode`` side
-of the core reset synchronizer, and bit 2 of a final metric in the
-survivor record. The last could be caught by a codeword whose frozen
-leaves after the last information leaf reorder two paths that both pass
-the CRC.
+The mutant check passes on commit 344e6bb with 26 of 30 mutants caught
+(the bar is 26) and 18 of 20 in control logic. Before that commit every run
+failed on the RTL as the mutant tool reads it, at the first bank read of
+slot 1 after a selection, because the indexed write
+``pointer[4*own_slice +: 4]`` in ``pointer_table`` took effect only for
+stage 6 there. The RTL now writes each slice on its own. The six survivors
+are:
+
+- the buffer turn of ``channel_input``, twice, which only changes which
+  free buffer is filled and shows at no port;
+- a bank clock-gate enable held at 1, which only costs power;
+- the ``test_mode`` side of the core reset synchronizer, which no run
+  drives;
+- ``eng_res_valid`` held high on leaf results, which the engine model
+  never withholds;
+- bit 2 of a final metric in the survivor record, which no vector makes
+  decisive.
+
+The last three need better tests: a run in test mode, an engine that
+withholds a result, and a codeword whose frozen leaves after the last
+information leaf reorder two paths that both pass the CRC. The score sits
+on the bar, so a new draw after RTL changes can fall below it.
 
 Each check below was seen to fail on a bad input. The broken copies were
 made under ``build/`` and never kept.

@@ -78,6 +78,15 @@ and detailed routing.
      - not run
      - not run
      - 6,886
+   * - r07
+     - 13
+     - placement
+     - +106.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,804
 
 r05 is ``make ci-flow`` on the RTL as it stands, at its own list size of 16:
 synthesis, placement, the floorplan check and the early sign-off run took
@@ -93,7 +102,28 @@ check passed, and the early run ended in SIGNOFF PARTIAL with lock,
 placement, exceptions, constrained and sdc passed. The worst setup path
 (+136.4 ps) runs from a leaf-LLR input register through the candidate metric
 into a comparison register of the selection unit. The picture is
-``r06_placed.png``.
+``r06_placed.png``. Its netlist still had the pointer-row defect that the
+next commit removed (a variable part-select write that synthesis read as a
+write of slot 0 only), so r07 replaces it.
+
+r07 is ``make ci-flow`` on commit 344e6bb: 51,218 synthesized cells, 51,205
+placed cells and 2,109 taps, 14.0% SLVT, a core of 176.20 x 135.54 um (die
+180.52 x 139.86 um) at 48.4% utilization. The floorplan check and the early
+run passed as in r06. The worst setup path (+106.2 ps) runs from the
+selection unit's new list count ``l2_count`` through the active-slot mask into
+the crossbar selects of core 5, the bypass that serves the permutation wait.
+This is the path that lost 396 ps on one detoured net in the global route of
+r01, so it is the first candidate for an RTL change. ``make stage-slack``
+(scripts/stage_slack.tcl) gives the slack of each selection stage and of the
+channel read path, with placement parasitics at SS::
+
+   L0: comparisons (c+3)                           151.0 ps
+   L1: ranks and metrics (c+4)                     219.8 ps
+   L2: decision port registers (c+5)               369.8 ps
+   channel buffer to eng_rd_data registers         533.7 ps
+
+The channel read path keeps more than the 200 ps that the halving logic of
+the revision needs. The picture is ``r07_placed.png``.
 
 Records:
 
