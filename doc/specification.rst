@@ -336,7 +336,7 @@ Parameters
 is set to the value whose placed cell count comes nearest 50,000. The
 synthesized counts were 45,038 at 12, 50,889 at 13, 57,228 at 14, 63,741 at
 15 and 78,162 at 16, and 13 placed at 50,435 cells before the clock tree
-(runs/, record r02), so ``LIST_SIZE`` is 13. The block then has 13 LLR banks
-and 18 register-file macros in all, four fewer than the plan's 16-path count
-of 22 macros. A codeword's header may ask for any list size from 1 to
+(runs/, record r02), so ``LIST_SIZE`` is 13. The block then has 13 LLR banks,
+15 register-file macros and 19 macros in all, three fewer than the 22 of a
+list size of 16. A codeword's header may ask for any list size from 1 to
 ``LIST_SIZE``.
