@@ -75,7 +75,7 @@
       "+test=permutation",
       "+test=backpressure",
       "+test=malformed +seed=7 +stall=20",
-      "+test=core_reset",
+      "+test=core_reset +test_mode",
       "+test=dmp_reset",
       "+test=list_one"
     ]

@@ -179,12 +179,14 @@ Runs
      - configuration and malformed packets between codewords, with gaps
        and output stalls
      -
-   * - ``+test=core_reset``
+   * - ``+test=core_reset +test_mode``
      - resets
      - ``rst_n`` alone in mid-decode with two codewords waiting, during an
        output packet, at a codeword's first command, and while idle. The
        demapper side keeps sending, and a held last beat or
-       ``dec_tready`` comes in the first cycle after the reset
+       ``dec_tready`` comes in the first cycle after the reset. With
+       ``+test_mode`` a fifth reset follows in mid-decode with
+       ``test_mode`` high, so the reset comes straight from the port
      -
    * - ``+test=dmp_reset``
      - resets
@@ -297,9 +299,9 @@ left out (see the last section).
      - 5,649
      -
      - 0.16
-   * - ``+test=core_reset``
+   * - ``+test=core_reset +test_mode``
      - pass
-     - 4,745
+     - 6,022
      -
      - 0.10
    * - ``+test=dmp_reset``
@@ -318,31 +320,37 @@ The workload figure of 6163 cycles equals the model's count
 its back-to-back pair at small K, and ``lengths`` has no back-to-back
 N = 1024 pair, so it prints no figure.
 
-Sign-off's coverage check over the twelve runs gives 100% of the RTL's
-lines (866) and 99.8% of its branches (418 of 419). The branch left is the
-``test_mode`` side of the reset synchronizer, which these runs hold at 0.
+Sign-off's coverage check over the twelve runs gave 100% of the RTL's
+lines (866) and 99.8% of its branches (418 of 419) before the test-mode
+reset was added to ``core_reset``. The branch left was the ``test_mode``
+side of the reset synchronizer.
 
-The mutant check passes on commit 344e6bb with 26 of 30 mutants caught
-(the bar is 26) and 18 of 20 in control logic. Before that commit every run
+The mutant check passes with 27 of 30 mutants caught (the bar is 26) and
+18 of 20 in control logic, and coverage reaches 100% of lines and branches.
+Before the test-mode reset was added to ``core_reset`` the check caught 26
+of 30. Before that commit every run
 failed on the RTL as the mutant tool reads it, at the first bank read of
 slot 1 after a selection, because the indexed write
 ``pointer[4*own_slice +: 4]`` in ``pointer_table`` took effect only for
-stage 6 there. The RTL now writes each slice on its own. The six survivors
-are:
+stage 6 there. The RTL now writes each slice on its own. The survivors
+of the earlier draw were:
 
 - the buffer turn of ``channel_input``, twice, which only changes which
   free buffer is filled and shows at no port;
 - a bank clock-gate enable held at 1, which only costs power;
 - the ``test_mode`` side of the core reset synchronizer, which no run
-  drives;
+  drove (``core_reset`` now ends with a reset in test mode, and a copy of
+  the RTL with that side stuck at 1 fails it);
 - ``eng_res_valid`` held high on leaf results, which the engine model
   never withholds;
 - bit 2 of a final metric in the survivor record, which no vector makes
   decisive.
 
-The last three need better tests: a run in test mode, an engine that
-withholds a result, and a codeword whose frozen leaves after the last
-information leaf reorder two paths that both pass the CRC. The score sits
+The last two still need better tests: an engine that withholds a result,
+and a codeword in which slot 0's final metric decides the path. A search
+over 3,600 decodes of N = 128 codewords with frozen leaves after the last
+information leaf found none in which slot 0 ends with bit 2 of its metric
+set, because those leaves are the most reliable ones. The score sits
 on the bar, so a new draw after RTL changes can fall below it.
 
 Each check below was seen to fail on a bad input. The broken copies were
@@ -381,8 +389,8 @@ made under ``build/`` and never kept.
 Not checked
 -----------
 
-- Scan shift and ``test_mode``, held at 0 here; the scan simulation
-  covers them.
+- Scan shift, with ``scan_en`` held at 0. ``test_mode`` is high only in
+  the last reset of ``core_reset``.
 - Unknown values: Verilator has two states. The four-state reset check
   is the Icarus simulation in ``tests/reset/``. Sign-off's gate-level runs
   from random and all-ones starts cover reset from a random state.

@@ -9,6 +9,7 @@ module bratsk_psu_tb;
   logic         dmp_clk = 0;
   logic         rst_n = 0;
   logic         dmp_rst_n = 0;
+  logic         test_mode = 0;       // resets straight from the ports
 
   logic         eng_cmd_valid;
   logic [1:0]   eng_cmd_op;
@@ -56,7 +57,7 @@ module bratsk_psu_tb;
     .dec_tready     (dec_tready),
     .dec_tlast      (dec_tlast),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (8'h00),
     .scan_out       (scan_out)
   );
@@ -333,6 +334,17 @@ module bratsk_psu_tb;
     while (!(demapper.beat == packets[send_queue[0]].beats - 1))
       @(negedge clk);
     core_reset(6);
+
+    // in test mode, mid-decode, with the reset straight from the port
+    if ($test$plusargs("test_mode")) begin
+      wait_drained(50);
+      test_mode = 1;
+      send_queue.push_back(long_packet);
+      send_queue.push_back(ordered[next++ % ordered.size()]);
+      while (!(codeword_packet == long_packet && codeword_leaf >= (1 << packets[long_packet].log2n) / 2))
+        @(negedge clk);
+      core_reset(8);
+    end
   endtask
 
   // Demapper reset alone, swept across the handover of a buffer: on the edge
