@@ -87,6 +87,15 @@ and detailed routing.
      - not run
      - not run
      - 6,804
+   * - r08
+     - 13
+     - global route
+     - -294.9
+     - -10,710
+     - not run
+     - 837
+     - not run
+     - 6,804
 
 r05 is ``make ci-flow`` on the RTL as it stands, at its own list size of 16:
 synthesis, placement, the floorplan check and the early sign-off run took
@@ -124,6 +133,10 @@ channel read path, with placement parasitics at SS::
 
 The channel read path keeps more than the 200 ps that the halving logic of
 the revision needs. The picture is ``r07_placed.png``.
+
+r08 is the global route of r07. It left 837 overflow along the west edge of
+the survivor memories and -294.9 ps of setup before repair, on the same
+crossbar-select path (record ``r08_global_route.rst``).
 
 Records:
 
