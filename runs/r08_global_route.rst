@@ -23,8 +23,12 @@ The router stopped with overflow on every signal layer::
 Of the 560 congested tiles in the report, 558 lie between x = 100 and 120 um,
 over the whole height of the block. That is the west edge of the survivor
 memories, as in r01 (180 overflow at a list size of 12), but now four times
-worse. The nets named there are bank read words (``bank_word``) and buffered
-nets of the crossbar. The survivor memories block M1 to M4, so every
+worse. Of the nets that the report names, most are buffer nets of the
+placer (2,760 mentions); the named ones are bank read words (``bank_word``,
+576), survivor-memory write data and addresses (284), crossbar partial
+selects (``picked``, 189) and engine port nets (73). The survivor memories'
+own pins are on that west edge, so their 128-bit write buses land in the
+same band. The survivor memories block M1 to M4, so every
 horizontal net to the east part of the port strip and to the east edge must
 pass along their west edge or over them on M6, and at a list size of 13 the
 port strip is wider than the bank field.
