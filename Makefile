@@ -310,7 +310,20 @@ region-density: $(RESULTS)/3_4_detail_place.odb
 hold-buffers: $(RESULTS)/4_2_hold_shift.odb
 	CHECK_INPUT=$< $(OPENROAD) scripts/hold_buffers.tcl
 
-.PHONY: unit-picture violation-map region-density hold-buffers
+# The routed picture of a revision's final database (VIEW_SOURCE, as for the
+# views), and the revision's new cells on its routed database
+routed-picture: $(VIEW_SOURCE)/6_final.odb
+	@mkdir -p $(VIEW_HOME)/pictures
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(abspath $(VIEW_SOURCE)) IMAGE_INPUT=6_final.odb IMAGE_WIDTH=900 \
+	  IMAGE_OUTPUT=$(abspath $(VIEW_HOME))/pictures/routed.png $(OPENROAD) flow/layout_image.tcl
+	@test -f $(VIEW_HOME)/pictures/routed.png
+
+eco-picture: build/eco/results/6_final.odb
+	@mkdir -p build/eco/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_INPUT=$< PICTURE_OUTPUT=build/eco/pictures/eco_cells.png \
+	  $(OPENROAD) scripts/eco_picture.tcl
+
+.PHONY: unit-picture violation-map region-density hold-buffers routed-picture eco-picture
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -62,11 +62,17 @@ $(ECO_PATCH_FILES) &: $(ECO_RESULTS)/1_2_yosys.v eco/patch.tcl eco/halving_patch
 # It routes with the routing stages' pinned thread count. A failed route keeps
 # its results for inspection, dated back so that make runs the stage again.
 ECO_BASE ?= $(RESULTS)/5_5_fill.odb
+# The new cells are spread over a window with this many times their area free,
+# and the incremental route gets this many iterations before the whole design
+# is routed again on its guides (flow/eco.tcl).
+ECO_ROOM_FACTOR ?= 8
+ECO_ROUTE_ITERATIONS ?= 8
 ECO_FINAL_FILES := $(addprefix $(ECO_RESULTS)/6_final,.odb .def .v _pg.v .sdc)
 
-$(ECO_FINAL_FILES) &: $(ECO_BASE) $(ECO_PATCH_FILES) flow/eco.tcl flow/open.tcl
+$(ECO_FINAL_FILES) &: $(ECO_BASE) $(ECO_PATCH_FILES) flow/eco.tcl flow/open.tcl eco/eco.mk
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	ECO_BASE=$(abspath $(ECO_BASE)) ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
+	ECO_ROOM_FACTOR=$(ECO_ROOM_FACTOR) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	  ECO_BASE=$(abspath $(ECO_BASE)) ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
 	  ECO_OBJECTS=$(abspath $(ECO_OBJECTS)) ECO_FLOP='$(ECO_FLOP)' \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_eco.log || { touch -c -d @0 $(ECO_FINAL_FILES); exit 1; }
 	@test -f $(ECO_RESULTS)/6_final.odb

@@ -479,10 +479,13 @@ for {set row 0} {$row < 32} {incr row} {
 note "eco: lanes and flag flop checked against the revision's function"
 
 # PLACEMENT
-# New cells start at the centroid of the pins that they meet, then the
-# legalizer places them with every other cell locked. Only the spacers in a
-# window around them are taken out, and the window grows until it has three
-# times their area free.
+# New cells start at the centroid of the pins that they meet. Only the spacers
+# in a window around them are taken out, and the window grows until it has
+# ECO_ROOM_FACTOR times their area free. The cells are then spread evenly over
+# the window, in the order of their centroids, and the legalizer places them
+# with every other cell locked. Packed at the centroid with three times their
+# area free, the 152 cells of run r15 left 377 routing violations, 223 of them
+# inside the 10 um window.
 foreach inst $added {
   $inst setLocation {*}[$read_select getLocation]
 }
@@ -521,6 +524,7 @@ foreach inst $added {
 set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
 set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 
+set room_factor $::env(ECO_ROOM_FACTOR)
 set half [expr {2 * $dbu}]
 while 1 {
   set spacers {}
@@ -536,7 +540,7 @@ while 1 {
       set spacer_area [expr {$spacer_area + double([$box getDX]) * [$box getDY]}]
     }
   }
-  if {$spacer_area >= 3 * $added_area || $half > 40 * $dbu} {
+  if {$spacer_area >= $room_factor * $added_area || $half > 40 * $dbu} {
     break
   }
   set half [expr {$half + $dbu}]
@@ -544,11 +548,29 @@ while 1 {
 foreach inst $spacers {
   odb::dbInst_destroy $inst
 }
-foreach inst $added {
-  lassign [$inst getLocation] x y
-  set x [expr {min(max($x, $center_x - $half), $center_x + $half - [[$inst getMaster] getWidth])}]
-  set y [expr {min(max($y, $center_y - $half), $center_y + $half - [[$inst getMaster] getHeight])}]
-  $inst setLocation $x $y
+# Even spread: the cells, ordered by the y of their centroids, fill the rows
+# of a lattice over the window, each row ordered by x.
+set count [llength $added]
+set columns [expr {int(ceil(sqrt($count)))}]
+set lattice_rows [expr {int(ceil(double($count) / $columns))}]
+set pitch_x [expr {2.0 * $half / $columns}]
+set pitch_y [expr {2.0 * $half / $lattice_rows}]
+set by_y [lsort -command {apply {{a b} {
+  expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+}}} $added]
+for {set row 0} {$row < $lattice_rows} {incr row} {
+  set members [lrange $by_y [expr {$row * $columns}] [expr {($row + 1) * $columns - 1}]]
+  set members [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+  }}} $members]
+  set column 0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set x [expr {int($center_x - $half + ($column + 0.5) * $pitch_x - [$master getWidth] / 2)}]
+    set y [expr {int($center_y - $half + ($row + 0.5) * $pitch_y - [$master getHeight] / 2)}]
+    $inst setLocation $x $y
+    incr column
+  }
 }
 note [format "eco: %d spacers taken out of a window %.1f um wide around (%.1f, %.1f), %.1f um2 for %.1f um2 of new cells" \
   [llength $spacers] [expr {2.0 * $half / $dbu}] [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}] \
@@ -600,7 +622,7 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental -verbose
-set route_arguments [list -output_drc $reports_dir/eco_drc.rpt -verbose 1]
+set route_arguments [list -output_drc $reports_dir/eco_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
 
 # On the routed base the router stopped on a pin of an untouched net that it
 # found no access point for (DRT-1231, run r14's database). That net loses
@@ -633,6 +655,26 @@ for {set attempt 1} {1} {incr attempt} {
     }
     note "eco: route attempt $attempt stopped at $pin, whose net is routed again"
   }
+}
+
+# The incremental route is given ECO_ROUTE_ITERATIONS iterations. Where
+# violations remain, every signal wire is removed and the whole design is
+# routed again on its guides, of which only the changed nets' are new, as the
+# base's route ECO does: the router then may move the neighbours' wires too.
+set route_violations [detailed_route_num_drvs]
+set route_violations_incremental $route_violations
+note "eco: $route_violations routing violations after the incremental route"
+if {$route_violations > 0} {
+  set rerouted {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend rerouted [$net getName]
+    }
+  }
+  note "eco: every signal net routed again on its guides"
+  set route_arguments [list -output_drc $reports_dir/eco_drc.rpt -verbose 1]
+  detailed_route {*}$route_arguments
 }
 
 set antenna_report $reports_dir/eco_antennas.rpt
@@ -784,9 +826,13 @@ foreach {title list} [list "CELLS REMOVED" $cells_removed "CELLS RESIZED" $cells
   }
 }
 note ""
-note "NETS REROUTED"
-foreach name [lsort $rerouted] {
-  note $name
+if {$route_violations_incremental > 0} {
+  note "NETS REROUTED: every signal net, after the incremental route left $route_violations_incremental violations"
+} else {
+  note "NETS REROUTED"
+  foreach name [lsort $rerouted] {
+    note $name
+  }
 }
 close $report
 

@@ -20,8 +20,24 @@ first stopped with DRT-1231 on the scan-enable pin of an untouched flop::
 The stage now removes that net's wires and routes again. The second attempt
 fell from 1,024 violations to 377 after five iterations and stayed there to
 the router's 64th iteration, mostly shorts and end-of-line rules on M2 to
-M5. The stage then stopped without writing the revision's database, so the
-revision was not signed off.
+M5. The stage wrote its results and then stopped with an error, so make dated
+them back and the revision was not signed off.
+
+Of the 377 violations, 223 lie inside the window of the new cells, 4.8 to
+13.8 um in x and 78.6 to 88.3 um in y (counted from the router's report,
+build/eco/reports/eco_drc.rpt, by location). The picture
+``r15_eco_cells.png`` (scripts/eco_picture.tcl on the database that r15
+wrote, routing hidden) shows the new cells in green and the flag flop in
+yellow: the legalizer put the lane cells as near the centroid of their pins
+as it could, so they fill the free sites of the middle of the window and
+leave its edges free.
+
+``signoff run signoff/bratsk_psu_eco.toml --only frozen`` on that database
+(a separate output folder) counted 152 cells added and none removed,
+resized or moved, and 367 nets rerouted. It failed only because four
+``except`` names matched no change: added cells break none of the kept
+items, and fill is not compared, so only the flag flop (a new sink of the
+clock tree) needs an entry.
 
 The scan-enable net that was routed again spans the whole block, so the
 second attempt rerouted far more than the ECO's own nets. A likely next step

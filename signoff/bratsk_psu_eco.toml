@@ -60,8 +60,8 @@ reason = "lockup latch where chain 0 passes from the dmp_clk flops to the clk fl
 [frozen]
 start = "build/flow/results/6_final.odb"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["u_channel_input.read_halve_q*", "eco_flag_*", "eco_halve_*", "ECO_FILLER_*", "FILLER_*"]
-reason = "the revision is an ECO on the routed base, so macros, clock tree, pins and outline stay, and at most 200 cells are added or moved; the halving flag flop joins a clock leaf of clk and a scan chain, its next-state gates and the halving lanes are new, and the spacers in a 10 um window beside the channel buffers are taken out for them and placed again around them"
+except = ["u_channel_input.read_halve_q*"]
+reason = "the revision is an ECO on the routed base, so macros, clock tree, pins and outline stay, and at most 200 cells are added or moved; the halving flag flop is the one change to the clock tree, a new sink on a leaf of clk, and joins a scan chain. Its next-state gates and the halving lanes are added cells, which no kept item forbids, and the spacers around them are fill, which the check does not compare, so neither is listed"
 
 [[goal]]
 figure = "cells_added"

@@ -1,0 +1,51 @@
+# Usage: PICTURE_INPUT=db.odb PICTURE_OUTPUT=out.png [PICTURE_MARGIN=um]
+#   openroad -exit -no_init scripts/eco_picture.tcl
+# The revision's new cells on its routed database: the cells that the ECO stage
+# added (eco_flag_*, eco_halve_* and the halving flag flop) are highlighted,
+# and the picture shows the box around them with a margin. Routing is hidden,
+# so that the cells can be told apart.
+foreach name {PICTURE_INPUT PICTURE_OUTPUT} {
+  if {![info exists ::env($name)]} {
+    puts "eco picture: $name is not set"
+    exit 1
+  }
+}
+read_db $::env(PICTURE_INPUT)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set margin [expr {[info exists ::env(PICTURE_MARGIN)] ? $::env(PICTURE_MARGIN) : 4.0}]
+
+set new_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match eco_flag_* $name] || [string match eco_halve_* $name] ||
+      [string match {u_channel_input.read_halve_q*} $name]} {
+    lappend new_cells $inst
+  }
+}
+if {[llength $new_cells] == 0} {
+  puts "eco picture: no new cell in $::env(PICTURE_INPUT)"
+  exit 1
+}
+set boxes [lmap inst $new_cells {$inst getBBox}]
+set x0 [expr {double([tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]) / $dbu - $margin}]
+set y0 [expr {double([tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]) / $dbu - $margin}]
+set x1 [expr {double([tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]) / $dbu + $margin}]
+set y1 [expr {double([tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]) / $dbu + $margin}]
+puts [format "eco picture: %d new cells, area (%.1f, %.1f) to (%.1f, %.1f) um" [llength $new_cells] $x0 $y0 $x1 $y1]
+
+gui::show "
+  gui::set_display_controls {*} visible false
+  gui::set_display_controls {Layers/*} visible true
+  gui::set_display_controls {Instances/*} visible true
+  gui::set_display_controls {Nets/*} visible false
+  gui::set_display_controls {Misc/Scale bar} visible true
+  select -type Inst -name {eco_*} -highlight 0
+  select -type Inst -name {u_channel_input.read_halve_q*} -highlight 1
+  gui::clear_selections
+  save_image -area {$x0 $y0 $x1 $y1} -width 900 $::env(PICTURE_OUTPUT)
+" false
+if {![file exists $::env(PICTURE_OUTPUT)]} {
+  puts "eco picture: no picture written"
+  exit 1
+}
