@@ -314,7 +314,7 @@ hold-buffers: $(RESULTS)/4_2_hold_shift.odb
 # views), and the revision's new cells on its routed database
 routed-picture: $(VIEW_SOURCE)/6_final.odb
 	@mkdir -p $(VIEW_HOME)/pictures
-	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(abspath $(VIEW_SOURCE)) IMAGE_INPUT=6_final.odb IMAGE_WIDTH=900 \
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(abspath $(VIEW_SOURCE)) IMAGE_INPUT=6_final.odb IMAGE_WIDTH=480 \
 	  IMAGE_OUTPUT=$(abspath $(VIEW_HOME))/pictures/routed.png $(OPENROAD) flow/layout_image.tcl
 	@test -f $(VIEW_HOME)/pictures/routed.png
 

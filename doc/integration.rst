@@ -9,10 +9,10 @@ supply, clock, constrain and test the two copies. Port behaviour is in
 specification".
 
 Unless another run is named, the figures below come from ``make views`` on
-the trial database of run r13: the detailed route of clock tree t5, before
-the route ECO and fill, and not signed off. Its parasitics are extracted.
-The memories have a typical view only, so every timing figure here is an
-estimate. ``make views`` on the final database replaces them.
+the final database of run r16, the base that ``make signoff`` built from a
+clean checkout and that sign-off passed. Its parasitics are extracted. The
+memories have a typical view only, so every timing figure here is an
+estimate.
 
 Hand-off views
 --------------
@@ -58,8 +58,8 @@ the SPEF and ``bratsk_psu_shift.sdc``.
 The handed-over SDC files are written by ``write_sdc`` from the committed
 constraints of each mode, so they need nothing outside the views. The
 reason for every exception stands in the committed constraints. Read back
-on the trial database at SS, both give the same worst setup and hold slack
-as the committed files.
+on the trial database of run r13 at SS, both gave the same worst setup and
+hold slack as the committed files. That comparison was not repeated on r16.
 
 Which revision to build
 -----------------------
@@ -82,7 +82,7 @@ been built, on the trial database.
 Placement
 ---------
 
-On the trial database the die is 182.952 x 141.480 um and the core is
+The die is 182.952 x 141.480 um and the core is
 inset by 2.16 um on each side. The engine pins lie along the north edge
 over the bank field, grouped by core in core order from west to east. The demapper stream enters on the west edge, the
 decoded bits leave on the east edge, and the clock, resets and scan ports
@@ -93,7 +93,7 @@ the pitch of every pin layer, with the platform's track offsets at the top.
 A mirror keeps them on track only when the die spans a whole number of
 pitches between a layer's track offset and the same offset from the far
 edge. ``flow/abstract.tcl`` checks this on the final database and writes
-the mirrors that pass as the LEF's ``SYMMETRY``. On the trial database the
+the mirrors that pass as the LEF's ``SYMMETRY``. On r16 the
 pins use M4 and M5 only, every orientation passes, and the origin must lie
 on a multiple of 0.048 um in x and y. The pin placement may also use M7 on
 the north and south edges. A 182.952 um die does not keep M7 pins on track
@@ -126,7 +126,7 @@ Pin map
 -------
 
 The tables of pins, tracks and supply straps in these notes are generated
-from the trial database by ``make pin-map`` (scripts/pin_map.tcl), which
+from the final database of r16 by ``make pin-map`` (scripts/pin_map.tcl), which
 writes them to reports/views/pin_map.rst. Positions run along the edge in
 the block's own coordinates, west to east on the north and south edges and
 south to north on the west and east edges.
@@ -338,18 +338,18 @@ orientation share one mesh when their origins differ by a multiple of
 
 Our sign-off feeds each net at its M9 pins, as if the top held them at the
 supply voltage. In the chip the two drops add, and the limit of 3% per rail
-holds for their sum. Sign-off measured 2.56% inside the block on the
-testbench's workload in run r10, with the full-load power of each memory
+holds for their sum. Sign-off measured 2.54% inside the block on the
+testbench's workload in run r16, with the full-load power of each memory
 added (3 mW for a 128x64 register file, 5 mW for a 256x128 SRAM). The top
-may therefore lose no more than the remainder, 0.44% at that figure,
+may therefore lose no more than the remainder, 0.46% at that figure,
 between the bumps and the block's M9 pins at the workload's current.
 
 The views report a second, vectorless figure. It takes the tool's default
-switching activity, which is far above the workload's. On the trial
-database the power is 162 mW at SS with the memories by their Liberty
-views, against 94.75 mW on the workload in run r10. With each memory at its
-full-load power in place of its Liberty figure, the drop is 11.0% on VDD
-and 8.9% on VSS at SS. The map in reports/views/ shows the worst drop at the
+switching activity, which is far above the workload's. On r16 the power is
+162.3 mW at SS with the memories by their Liberty views, against 94.95 mW
+on the workload in sign-off. With each memory at its full-load power in
+place of its Liberty figure, the drop is 11.24% on VDD and 9.43% on VSS at
+SS. The map in reports/views/ shows the worst drop at the
 east edge, above the eastern pair of survivor memories. Only the workload
 figure is held to the limit.
 
@@ -439,7 +439,7 @@ is the mean of early and late arrivals over the registers, from which the
 budgets count. The timing models also carry the insertion, as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin.
 
-.. list-table:: Clock insertion, trial database of run r13 (ps)
+.. list-table:: Clock insertion, final database of run r16 (ps)
    :header-rows: 1
    :widths: 12 10 26 26 14
 
@@ -450,24 +450,24 @@ budgets count. The timing models also carry the insertion, as
      - budget reference
    * - ``clk``
      - SS
-     - 254.7, 297.1, 326.2
-     - 254.7, 275.8, 299.7
-     - 277.2
+     - 254.6, 296.8, 326.3
+     - 254.6, 275.8, 299.6
+     - 277.0
    * - ``clk``
      - FF
-     - 169.4, 202.3, 227.5
-     - 169.4, 190.0, 209.2
-     - 189.3
+     - 169.3, 202.2, 227.7
+     - 169.3, 189.9, 209.0
+     - 189.1
    * - ``dmp_clk``
      - SS
-     - 299.9, 308.3, 314.0
-     - 298.2, 299.4, 300.6
-     - 288.0
+     - 299.7, 307.9, 313.7
+     - 298.0, 299.4, 300.7
+     - 287.8
    * - ``dmp_clk``
      - FF
-     - 172.6, 181.2, 186.1
-     - 168.3, 169.0, 169.8
-     - 169.9
+     - 172.5, 181.0, 185.9
+     - 168.3, 169.2, 170.1
+     - 169.7
 
 Resets and crossings
 --------------------
@@ -502,8 +502,9 @@ Scan and test
 -------------
 
 The block has full scan in 8 chains, stitched by location after placement.
-In the trial run the chains hold 722 or 723 flip-flops each, 5,782 in all,
-242 of them on ``dmp_clk``. Chain 0 starts with the ``dmp_clk`` flip-flops
+In r16 the chains hold 722 or 723 flip-flops each, 5,782 in all, 242 of
+them on ``dmp_clk``. The revision adds its halving flag flop to chain 4,
+which then holds 723. Chain 0 starts with the ``dmp_clk`` flip-flops
 and passes to the ``clk`` ones through its one lockup latch.
 
 - The chains shift at 100 MHz with ``scan_en`` and ``test_mode`` high and
@@ -516,10 +517,11 @@ and passes to the ``clk`` ones through its one lockup latch.
   handed-over netlist.
 - In functional operation ``scan_en`` and ``test_mode`` must be held low.
 
-Trial figures
--------------
+Timing of the final database
+----------------------------
 
-Setup and hold on the trial database, in ps, from the views' reports:
+Setup and hold on the final database of r16, in ps, from the views'
+reports:
 
 .. list-table::
    :header-rows: 1
@@ -532,33 +534,33 @@ Setup and hold on the trial database, in ps, from the views' reports:
      - hold endpoints below 0
    * - func
      - SS
-     - +70.3
-     - +17.2
+     - +113.1
+     - +22.8
      - 0
    * - func
      - FF
-     - +341.1
-     - -5.9
-     - 6 (TNS -16.8)
+     - +337.6
+     - +0.9
+     - 0
    * - shift
      - SS
-     - +4813.1
-     - -3.3
-     - 1
+     - +4813.4
+     - +16.3
+     - 0
    * - shift
      - FF
-     - +4882.8
-     - +0.4
+     - +4883.3
+     - +3.5
      - 0
 
-In the functional mode at FF the misses lie on the scan inputs of
-comparison registers in the selection unit and of one survivor-record
-register, and on one engine port register. In shift mode at SS the one miss
-is ``dmp_rst_n`` into the first stage of its reset synchronizer. The trial
-database had not been through the repair on the routed database.
+The hold margin at FF in the functional mode is thin. Flat timing of a
+chip, with the block's netlist and SPEF read in, can read hold inside a
+block a few ps worse than the block alone. With +0.9 ps the block leaves no
+room for that, so a flat run at the top may show hold misses inside the
+block. These would need a hold ECO of the block and a new sign-off run.
 
 In shift mode the case analysis holds ``scan_en`` high, and OpenSTA then
 passes no clock edge through a clock gate, so the registers behind the gates
-go untimed in these reports (512 endpoints on the trial database). Sign-off
+go untimed in these reports (512 endpoints on r16). Sign-off
 times them. A flat timing run of shift mode at the top in OpenSTA has the
 same gap.

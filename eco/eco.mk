@@ -98,3 +98,12 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(ECO_KLAYOUT_TECH)
 	mv $(ECO_RESULTS)/6_1_merged.gds $@
 
 eco: $(ECO_RESULTS)/6_final.gds
+
+# SIGN-OFF
+# The revision's sign-off run and our own checks on its final database, where
+# the scan shift simulation reads the revision's own chain report.
+.PHONY: eco-signoff
+
+eco-signoff: $(ECO_RESULTS)/6_final.gds
+	signoff run signoff/bratsk_psu_eco.toml
+	scripts/own_checks.sh $(ECO_BUILD)

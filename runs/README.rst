@@ -168,6 +168,15 @@ and detailed routing.
      - 0
      - 0
      - 7,391 final
+   * - r16
+     - 13
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +113.1 signed off
+     - 0
+     - +0.86 (func and shift, FF)
+     - 0
+     - 0
+     - 7,391 final
 
 r05 is ``make ci-flow`` on the RTL as it stands, at its own list size of 16:
 synthesis, placement, the floorplan check and the early sign-off run took
@@ -265,3 +274,9 @@ passed (record ``r14_signoff.rst``).
 r15 ran the revision's ECO stage on r14's database. It added 152 cells and
 moved none, but its route stalled at 377 violations after the router stopped
 on a pin without an access point (record ``r15_eco_trial.rst``).
+
+r16 is ``make signoff`` on a fresh clone of commit 7cf7ec1 in an empty build
+folder. It repeated r14 stage by stage, ended in SIGNOFF PASS with our own
+checks passing 7 of 7, and took 2 hours 58 minutes (record
+``r16_clean_build.rst``, picture ``r16_routed.png``). It is the closing run
+of the base.
