@@ -101,9 +101,11 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 # SIGN-OFF
 # The revision's sign-off run and our own checks on its final database, where
-# the scan shift simulation reads the revision's own chain report.
+# the scan shift simulation reads the revision's own chain report. The
+# revision starts from the base's floorplan, so its starting utilization is
+# the base's.
 .PHONY: eco-signoff
 
 eco-signoff: $(ECO_RESULTS)/6_final.gds
 	signoff run signoff/bratsk_psu_eco.toml
-	scripts/own_checks.sh $(ECO_BUILD)
+	START_INPUT=$(RESULTS)/2_1_scan.odb scripts/own_checks.sh $(ECO_BUILD)

@@ -100,6 +100,9 @@ runs/signoff.csv holds.
    * - channel read path (R11), SS, extracted
      - 718.4 ps (scripts/stage_slack.tcl on the final database)
 
+``rtl`` passed with 8 of its 20,980 compare points resting on 20,000 random
+cycles, all bit 4 of a list-size register, and the rest proved.
+
 Not run in r16: ``signoff run --release``, which follows in the release
 record, and the views, which ``make views`` built afterwards in the same
 folder.
