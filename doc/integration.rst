@@ -74,10 +74,49 @@ We deliver two revisions with the same outline, pins, macros and clock tree:
 
 The chip builds the base until the LLR scaling of the next demapper is
 approved, and the revision after that. The abstract and the pin map hold for
-both. The netlist, parasitics, timing models and GDS belong to one revision
+both (the two LEF files of r16 and r17 are identical). The netlist, parasitics, timing models and GDS belong to one revision
 and must not be mixed. ``make views VIEW_SOURCE=build/eco/results`` writes
-the revision's views beside its results. So far only the base's views have
-been built, on the trial database.
+the revision's views beside its results. Both sets were built from the
+final databases of runs r16 (base) and r17 (revision).
+
+The revision's timing differs little from the base's. From its views'
+reports, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 20 20 34
+
+   * - mode
+     - corner
+     - setup slack
+     - hold slack
+     - clk registers, min, mean and max insertion
+   * - func
+     - SS
+     - +115.1
+     - +23.4
+     - 254.9, 297.1, 326.3
+   * - func
+     - FF
+     - +339.8
+     - +1.7
+     - 169.6, 202.4, 227.7
+   * - shift
+     - SS
+     - +4813.6
+     - +17.0
+     -
+   * - shift
+     - FF
+     - +4883.5
+     - +3.8
+     - 
+
+The revision's route moved every wire, the clock nets' too, so its clock
+insertion differs from the base's by up to 2.8 ps (the ``dmp_clk``
+memories at SS). Its budget references are 277.2 ps for ``clk`` and
+287.8 ps for ``dmp_clk`` at SS, and 189.3 ps and 169.7 ps at FF. A top that
+switches revisions must balance its tree against the revision's figures.
 
 Placement
 ---------

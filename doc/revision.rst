@@ -99,7 +99,7 @@ The patch (eco/rtl.patch) adds 23 lines and removes 6 in three files.
 Yosys and ABC map the eight lanes alone to 141 ASAP7 LVT cells, about 18 a
 lane, and ``read_halve`` drives 48 selects, which takes a few buffers. The
 new flop is the only new register. The ECO stage hangs it on an existing
-clock leaf and scan chain. On a trial copy of the routed base the stage
+clock leaf and scan chain. On the closing base (run r17) the stage
 added 152 cells: the flop, 6 gates of its next state and 145 lane cells
 (mapped with ABC's default script, which gave 145 cells where the flow's
 speed script gave 190). The flag is a held demapper-domain register, read only for a buffer
@@ -128,6 +128,34 @@ copy.
    * - ``make eco-function``
      - the above, then ``signoff run signoff/bratsk_psu_eco.toml --only
        lock,design,bench,coverage,mutants``
+   * - ``make eco``
+     - synthesizes the patched copy, cuts out the halving lanes and the
+       flag's next state, and runs the ECO stage (flow/eco.tcl) on the
+       base's filled database, then streams the GDS
+   * - ``make eco-signoff``
+     - ``signoff run signoff/bratsk_psu_eco.toml`` and our own checks on
+       the revision's final database
+
+The ECO stage inserts the lanes at the net that every path of a bit from
+the two channel buffers shares, and checks each lane and the flag's next
+state by truth table against the revision's function before it places
+anything. It takes the spacers out of a square window around the new cells'
+centroid until the window has eight times their area free, spreads the new
+cells evenly over it, and legalizes them with every other cell locked. The
+nets whose pins changed lose their wires and are routed incrementally for
+eight iterations. Where violations remain, every signal wire is removed and
+the whole design is routed again on the guides, as the base's route ECO
+does, so that the router may move the neighbours' wires too. Then come the
+antenna rounds, the fill of the window and the results.
+
+In run r17 the flop joined ``clknet_leaf_67_clk_tap_regs``, a leaf of the
+register tree with 10 sinks, at position 397 of chain 4, which grew to 723
+flops. No base cell was removed, resized or moved. The router ended at 586
+violations of its own count after both routes, which sign-off's routing,
+LVS and DRC checks did not find, and the stage stopped with that count as
+an error after writing its results. Sign-off ended in SIGNOFF PASS on the
+revision, with +115.1 ps of setup at SS, +1.69 ps of hold at FF and 618.2
+ps on the channel read path (runs/r17_eco.rst).
 
 Verification
 ------------

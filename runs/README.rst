@@ -177,6 +177,15 @@ and detailed routing.
      - 0
      - 0
      - 7,391 final
+   * - r17, revision
+     - 13
+     - ECO on r16, revision's sign-off
+     - +115.1 signed off
+     - 0
+     - +1.69 (func and shift, FF)
+     - 0
+     - 586 by the router, 0 by sign-off
+     - 7,407 final
 
 r05 is ``make ci-flow`` on the RTL as it stands, at its own list size of 16:
 synthesis, placement, the floorplan check and the early sign-off run took
@@ -280,3 +289,11 @@ folder. It repeated r14 stage by stage, ended in SIGNOFF PASS with our own
 checks passing 7 of 7, and took 2 hours 58 minutes (record
 ``r16_clean_build.rst``, picture ``r16_routed.png``). It is the closing run
 of the base.
+
+r17 is ``make eco`` on r16's filled database, with the new cells spread
+over a window that has eight times their area free. It added 152 cells and
+moved none. The router ended at 586 violations both incrementally and with
+every net routed again, and the stage stopped with an error after writing
+its results. Sign-off's routing check, LVS and DRC found none of them, and
+the revision passed every other check (record ``r17_eco.rst``, pictures
+``r17_routed.png`` and ``r17_eco_cells.png``).
