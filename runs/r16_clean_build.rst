@@ -103,8 +103,11 @@ runs/signoff.csv holds.
 ``rtl`` passed with 8 of its 20,980 compare points resting on 20,000 random
 cycles, all bit 4 of a list-size register, and the rest proved.
 
-Not run in r16: ``signoff run --release``, which follows in the release
-record, and the views, which ``make views`` built afterwards in the same
-folder.
+Afterwards, in the same folder, ``make views`` built the hand-off views,
+and ``signoff run --release`` ended in SIGNOFF PASS with 29 checks, the
+lock linked beside the clone::
+
+   SIGNOFF PASS bratsk_psu: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
 
 The routed picture is ``r16_routed.png`` (``make routed-picture``).

@@ -99,7 +99,10 @@ The run with ``--record`` wrote those rows and ended in SIGNOFF PASS::
 
 A ``--release`` run started beside it read runs/signoff.csv before the rows
 were written and failed on ``record`` alone, with every other check
-passed. @RELEASE_VERDICT@
+passed. Run again once the rows existed, it ended in SIGNOFF PASS::
+
+   SIGNOFF PASS bratsk_psu_eco: 30 passed; not applicable: antenna,
+   rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
