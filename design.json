@@ -67,18 +67,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=lists",
-      "+test=lengths +seed=3",
-      "+test=crc6pc +stall=30",
-      "+test=ksmall +seed=5",
-      "+test=failing +seed=2 +stall=50",
-      "+test=permutation",
-      "+test=backpressure",
-      "+test=malformed +seed=7 +stall=20",
-      "+test=resets +test_mode",
-      "+test=list_one",
-      "+test=final_path"
+      "+test=workload +idle_clock_limit=64",
+      "+test=lists +idle_clock_limit=64",
+      "+test=lengths +seed=3 +idle_clock_limit=64",
+      "+test=crc6pc +stall=30 +idle_clock_limit=64",
+      "+test=ksmall +seed=5 +idle_clock_limit=64",
+      "+test=failing +seed=2 +stall=50 +idle_clock_limit=64",
+      "+test=permutation +idle_clock_limit=64",
+      "+test=backpressure +idle_clock_limit=64",
+      "+test=malformed +seed=7 +stall=20 +idle_clock_limit=64",
+      "+test=resets +test_mode +idle_clock_limit=64",
+      "+test=list_one +idle_clock_limit=64",
+      "+test=final_path +idle_clock_limit=64"
     ]
   },
   "spec": "doc/specification.rst",

@@ -147,11 +147,17 @@ Checks
        with the next one already in a buffer and ``dec_tready`` high; more
        than 6,200 fails
      - R1, R2
+   * - idle clocks
+     - no macro clock runs for more than 64 edges in a row while neither
+       of the macro's enables is set; checked in the macro models
+     -
 
 A failed check prints an ``ERROR`` line, and the run ends with
 ``BENCH FAIL``. Every run has a watchdog: it fails after 30,000 cycles
 without a command, a beat or an output, and after a cycle budget derived
-from the case of each phase.
+from the case of each phase. The idle clock check is not the bench's own.
+It sits in the simulation models of the macros (see "Idle clock check"
+below) and stops the run with ``$error``.
 
 Runs
 ----
@@ -221,17 +227,18 @@ Runs
      - the phases ``tail`` and ``interleaved``, in this order
      - R12, R15
 
-Sign-off accepts at most twelve runs, so the reset scenarios share one run
-and the two cases of the final path share another. Such a run plays its
-phases one after another. Each phase starts with a power-up reset of both
-domains and ends with the same checks as a run of its own. The case, the
-ledger, the seeded gaps and stalls and the bench's noise all start again
-with the phase. ``dmp_clk`` is stopped low while both domains are in
-reset and restarted on a falling edge of ``clk``, so every phase sees the
-two clocks and the power-up sequence with the phases they have at time 0.
-Every phase can also be started alone by its name (for example
-``+test=reset_order``), and it then runs cycle for cycle as it does inside
-its run.
+Every run also carries ``+idle_clock_limit=64``, which turns on the idle
+clock check of the macro models. Sign-off accepts at most twelve runs, so
+the reset scenarios share one run and the two cases of the final path
+share another. Such a run plays its phases one after another. Each phase
+starts with a power-up reset of both domains and ends with the same checks
+as a run of its own. The case, the ledger, the seeded gaps and stalls and
+the bench's noise all start again with the phase. ``dmp_clk`` is stopped
+low while both domains are in reset and restarted on a falling edge of
+``clk``, so every phase sees the two clocks and the power-up sequence with
+the phases they have at time 0. Every phase can also be started alone by
+its name (for example ``+test=reset_order``), and it then runs cycle for
+cycle as it does inside its run.
 
 .. list-table::
    :header-rows: 1
@@ -541,21 +548,64 @@ N = 1024 pair, so it prints no figure.
 Sign-off's coverage check over the first twelve runs gave 100% of the RTL's
 lines (866) and 99.8% of its branches (418 of 419) before the test-mode
 reset was added to ``core_reset``. The branch left was the ``test_mode``
-side of the reset synchronizer.
+side of the reset synchronizer. With that reset both reach 100% (table
+below).
 
-Sign-off's mutant check was last run on the current RTL with the sixteen
-runs of that time and the vectors from before codewords 64, 8a and e8. It
-caught 26 of 30 mutants (the bar is 26) and 19 of 20 in control logic. An
-earlier draw had failed every run on the RTL as the mutant tool reads it,
-at the first bank read of slot 1 after a selection, because the indexed
-write ``pointer[4*own_slice +: 4]`` in ``pointer_table`` took effect only
-for stage 6 there. The RTL now writes each slice on its own.
+Mutants
+~~~~~~~
+
+We ran sign-off's function checks on the current RTL with the twelve runs
+of ``design.json`` (``signoff run signoff/bratsk_psu.toml --only
+lock,design,bench,coverage,mutants -j 3``). Without the idle clock check
+the mutant draw caught 29 of 30 mutants and 19 of 20 in control logic.
+With it, every group passed (SIGNOFF PARTIAL, since the other checks were
+left out). The revision's configuration, signoff/bratsk_psu_eco.toml, was
+run the same way after ``make eco-rtl``, and its draw is the same:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - figure
+     - limit
+     - base
+     - revision
+   * - mutants caught, all
+     - 26 of 30
+     - 30 of 30
+     - 30 of 30
+   * - mutants caught, control logic
+     - 14 of 20
+     - 19 of 20
+     - 19 of 20
+   * - lines and branches covered
+     - 90% and 90%
+     - 100% of 1,082 and 100% of 596
+     - 100% of 1,084 and 100% of 598
+   * - RTL simulation of the twelve runs
+     - 40 s
+     - 10.9 s
+     - 13.8 s
+   * - ``codeword_cycles`` (``workload``)
+     - 6,200
+     - 6,163
+     - 6,163
+
+The simulation time follows the load of the machine, and the base took 9.7
+s in the run before the check. The mutant tool reads the RTL with Yosys
+and simulates the macro models of macros/ as they are, without mutants. An
+earlier draw, with sixteen runs and the vectors from before codewords 64,
+8a and e8, caught 26 of 30. A draw before that had failed every run on the
+RTL as the mutant tool reads it, at the first bank read of slot 1 after a
+selection, because the indexed write ``pointer[4*own_slice +: 4]`` in
+``pointer_table`` took effect only for stage 6 there. The RTL now writes
+each slice on its own.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - survivor
+   * - survivor of a draw
      - answer
    * - ``select_source[144]`` stuck at 0 in the crossbar select of
        ``pointer_table``, so slot 11 reads bank 0 when it takes the rows
@@ -566,11 +616,11 @@ for stage 6 there. The RTL now writes each slice on its own.
      - codeword 8a of ``interleaved``
    * - bit 2 of slot 0's final metric (``end_metric[2]``) stuck at 0
      - codeword e8 of ``tail``
-   * - the enable of bank 10's clock gate stuck at 1
-     - none
+   * - the enable of bank 10's clock gate stuck at 1 in ``clock_gate``
+     - the idle clock check, in every run
    * - ``result_valid`` stuck at 1 in ``result_leaf & result_valid`` in
        ``decode_core``
-     - none
+     - none, it survives
 
 The bank read that falls in the cycle in which a selection writes the
 pointer rows goes through the copied entries, and it belongs to the first
@@ -593,14 +643,6 @@ so its bits can decide the path only when frozen leaves follow the last
 information leaf. Codeword e8 (N = 64, K = 24, L = 13, last four leaves
 frozen, ``crc_select`` 0) ends with slot 0 at 31 and slot 9 at 28. With
 bit 2 lost, slot 0 reads 27 and is sent instead of slot 9.
-
-Two survivors stay. The bank macro reads and writes only under its own
-enables, so a clock gate held open changes no output and only costs
-power. The interface document gives every command its result two cycles
-later with ``eng_res_valid`` high, and the engine model keeps to that, so
-``result_valid`` held at 1 changes nothing. Only an engine that withholds
-a leaf result would show it, and the interface does not define what the
-block does then.
 
 We applied each of the three faults by hand to a copy of ``rtl/`` and ran
 the run that plays the new codeword, once with the new vectors and once
@@ -637,13 +679,72 @@ phases run alone (``+test=interleaved``, ``+test=tail``), with the same
 errors. On ``rtl/`` all twelve runs of ``design.json`` pass with the new
 vectors, in 9.4 s together. The new codewords add 2,659 cycles to
 ``permutation`` and 804 to ``final_path``.
-Sign-off's mutant check was not run again, so the counts above are those
-of the earlier vectors, and each faulty copy was run on its one run only.
+
+Idle clock check
+~~~~~~~~~~~~~~~~
+
+Every LLR bank has its own clock enable ("Bratsk-PSU specification",
+section Units), every macro is clocked through its own clock gate (section
+Clock tree), and a gate opens while its domain is in reset (section
+Clocks, resets and modes). We read this as a rule that a bank's clock
+pulses only in a cycle with an access to that bank, or in reset. The
+documents do not state it in these words. A gate held open changes no
+port, because the macro reads and writes only under its enables, so the
+bench cannot see it from the ports. The macros are simulated from our own
+models in macros/, in the bench, in the mutant runs and in sign-off's
+gate-level runs, so the check sits in the models.
+
+A model sees its pins and not the reset, and the RTL clocks every macro
+without an access for as long as its domain is in reset. The models
+therefore count the clock edges in a row at which neither enable is set,
+and raise ``$error`` when such a run is longer than the limit given by
+``+idle_clock_limit``. A pause of the clock, longer than 1.5 times the
+shortest gap seen at that pin, ends a run. Either enable counts for both
+clock pins of a register file, because a bank drives both pins from one
+gate. Without the plusarg the check is off. The four-state reset check
+and the scan shift simulation use the same models without it, because
+``scan_en`` opens every gate.
+
+We measured the runs with a copy of the models that also read the bench's
+reset ports. In all twelve runs no macro (banks, channel buffers and
+survivor memories) saw an edge without an access later than four cycles
+after its domain's reset port was released. The longest runs were 21
+edges at power-up and 36 at the power-up between two phases, so the limit
+of 64 leaves room above them. Every phase ends with 300 quiet cycles, so a
+gate held open is found in every run. Sign-off's mutant check caught it
+on the run ``failing``, started from all ones, with "read clock ran 65
+edges without an access" in ``g_bank[10]`` at 76 ns. In the gate-level
+runs the gates are library cells without delays, which pass the same
+edges, and from a random start the enables can only end a run early.
+The gate-level runs were not part of this check.
+
+``result_valid``
+~~~~~~~~~~~~~~~~
+
+The interface gives the result of a command in cycle c on ``eng_res_data``
+in cycle c+2 with ``eng_res_valid`` high ("Interface of bratsk_psu",
+section Engine contract, Commands), and its port table calls
+``eng_res_valid`` the result of the command two cycles earlier. Nothing
+says what the block does when ``eng_res_valid`` is low in a cycle where a
+result is due, or high in one where none is. The mutant differs from the
+RTL only in the first case, and only for a leaf, because ``result_leaf``
+marks the cycle in which a leaf's result is due. The RTL asserts
+``result_valid`` whenever a result is due (line 610 of
+``rtl/decode_core.v``). A copy of the engine model, not kept, that
+withheld ``eng_res_valid`` on one leaf result (the 11th or the 601st of
+``lists``) stopped both the RTL and the mutated copy at that assertion, so
+a run with it cannot pass on the design. The mutant stays a survivor until
+the interface defines that case.
+
+Bad inputs
+~~~~~~~~~~
 
 Each check below was seen to fail on a bad input. The broken copies were
 made under ``build/`` and never kept. Those named with a phase were run
 while the phase was still a run of its own, and they were not run again
-after the merge. Only the earlier RTL was run on the merged runs.
+after the merge. Only the earlier RTL was run on the merged runs. The
+copies for the idle clock check were made outside the checkout, built with
+sign-off's bench flags and run on every run of the design file named.
 
 .. list-table::
    :header-rows: 1
@@ -691,6 +792,22 @@ after the merge. Only the earlier RTL was run on the merged runs.
      - core_reset_short
      - codeword starts 6 cycles after the core reset ends, expected at
        least 16, at every one of the 40 resets and nothing else
+   * - RTL copy with the enable of bank 10's clock gate tied to 1 in
+       ``bank_interface``
+     - every run of ``design.json``
+     - read clock ran 65 edges without an access, in ``g_bank[10]`` at
+       75 ns, after the power-up reset
+   * - the same change in the revision's patched RTL
+     - every run of ``eco/design.json``
+     - the same error at the same time
+   * - ``+idle_clock_limit=35``, one edge below the longest run
+     - resets
+     - clock ran 36 edges without an access, in survivor memory 0 at
+       7,107 ns, the power-up before ``dmp_reset``
+   * - ``+idle_clock_limit=20``
+     - workload
+     - clock ran 21 edges without an access, in survivor memory 0 at
+       24 ns, the power-up reset
 
 Not checked
 -----------
@@ -718,6 +835,12 @@ Not checked
   longer sweep of 60 resets at the offsets -4 to 0 with the taken codeword
   in either buffer. ``core_reset_short`` therefore shows the hold-off and
   the drops at the ports, not the hazard that they prevent.
+- The idle clock check cannot tell a reset from a gate held open, only a
+  long run of idle edges from a short one. A gate that opens for up to 64
+  cycles at a time without an access passes, for example one that stays
+  open for a cycle after every access.
+- ``eng_res_valid`` low while a result is due. The interface does not say
+  what the block does then, and the RTL asserts that it never happens.
 - Assertions inside the RTL are not the bench's. From a random or
   all-ones start, those in ``pointer_table`` and ``bank_interface`` fire
   at the first clock edge, before the reset synchronizer has filled, so
