@@ -312,9 +312,11 @@ hold-buffers: $(RESULTS)/4_2_hold_shift.odb
 
 # The routed picture of a revision's final database (VIEW_SOURCE, as for the
 # views), and the revision's new cells on its routed database
+ROUTED_PICTURE_WIDTH ?= 1200
+
 routed-picture: $(VIEW_SOURCE)/6_final.odb
 	@mkdir -p $(VIEW_HOME)/pictures
-	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(abspath $(VIEW_SOURCE)) IMAGE_INPUT=6_final.odb IMAGE_WIDTH=480 \
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(abspath $(VIEW_SOURCE)) IMAGE_INPUT=6_final.odb IMAGE_WIDTH=$(ROUTED_PICTURE_WIDTH) \
 	  IMAGE_OUTPUT=$(abspath $(VIEW_HOME))/pictures/routed.png $(OPENROAD) flow/layout_image.tcl
 	@test -f $(VIEW_HOME)/pictures/routed.png
 
@@ -358,15 +360,19 @@ own-checks:
 	scripts/own_checks.sh $(FLOW_DIR)
 
 # SIGN-OFF
-# The whole level from a clean checkout: synthesis to GDS, the sign-off command
-# and our own checks. The command exits 0 when all that fails is listed in
-# signoff/pending, and so does own_checks.sh for its own keys, so make stops
-# only on a failure that nobody has listed.
-.PHONY: signoff
+# Both levels from a clean checkout: the base from synthesis to GDS, the
+# sign-off command and our own checks, and then the same for the revision,
+# whose ECO starts from the base's routed database. The command exits 0 when
+# all that fails is listed in signoff/pending, and so does own_checks.sh for
+# its own keys, so make stops only on a failure that nobody has listed.
+.PHONY: signoff base-signoff
 
-signoff: $(RESULTS)/6_final.gds
+base-signoff: $(RESULTS)/6_final.gds
 	signoff run signoff/$(DESIGN_NAME).toml
 	scripts/own_checks.sh $(FLOW_DIR)
+
+signoff: base-signoff
+	$(MAKE) --no-print-directory eco-signoff
 
 # REVISION
 include eco/eco.mk

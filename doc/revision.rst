@@ -302,7 +302,12 @@ Results
 
 We ran ``make eco-function`` with three cores. ``signoff run`` passed
 lock, design, bench, coverage and mutants on the revision (SIGNOFF
-PARTIAL, since the other checks were left out).
+PARTIAL, since the other checks were left out). The table gives the run
+before the memory models gained their idle clock check. With the check
+(every run sets ``+idle_clock_limit=64``) the same checks passed again:
+the twelve runs took 13.8 s of RTL simulation on a loaded machine,
+coverage was 100% of 1,084 lines and 598 branches, and the draw caught 30
+of 30 (19 of 20 in control logic).
 
 .. list-table::
    :header-rows: 1
@@ -324,8 +329,11 @@ PARTIAL, since the other checks were left out).
      - 6,200
      - 6,163
 
-The two surviving mutants are those of the base (the enable of bank 10's
-clock gate held open, and ``result_valid`` held high on leaves). No mutant
+Before the idle clock check the two surviving mutants were those of the
+base (the enable of bank 10's clock gate held open, and ``result_valid``
+held high on leaves). The check catches the first, in the revision as in
+the base, and the second survives in both ("Verification", sections Idle clock check
+and ``result_valid``). No mutant
 of the draw fell in the halving logic, so we broke that logic by hand in
 copies under build/ and ran the revision's bench on them, built with
 Verilator 5.046. The unpatched base RTL stands for ``read_halve`` held

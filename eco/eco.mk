@@ -58,23 +58,75 @@ $(ECO_PATCH_FILES) &: $(ECO_RESULTS)/1_2_yosys.v eco/patch.tcl eco/halving_patch
 	@test -f $(ECO_OBJECTS)/halving_patch.blif && test -f $(ECO_OBJECTS)/flag_cone.blif
 
 # LAYOUT
-# The ECO works on the base's filled database, or on the one named by ECO_BASE.
-# It routes with the routing stages' pinned thread count. A failed route keeps
-# its results for inspection, dated back so that make runs the stage again.
-ECO_BASE ?= $(RESULTS)/5_5_fill.odb
-# The new cells are spread over a window with this many times their area free,
-# and the incremental route gets this many iterations before the whole design
-# is routed again on its guides (flow/eco.tcl).
-ECO_ROOM_FACTOR ?= 8
-ECO_ROUTE_ITERATIONS ?= 8
+# The revision starts from the base's routed database before fill, and the
+# fill is placed again around the new cells. Placement, route, the routing
+# check and the final stage each run in a session of their own and save their
+# results, and each is stamped with its inputs' content as the base's stages
+# are. The placement also takes the global route of the changed nets.
+ECO_BASE ?= $(RESULTS)/5_4_route_eco.odb
+ECO_SESSION = RESULTS_DIR=$(abspath $(ECO_RESULTS)) REPORTS_DIR=$(abspath $(ECO_REPORTS))
+ECO_STAMP = python3 scripts/stage_inputs.py
+
+$(ECO_RESULTS)/6_1_eco_place.inputs: $(RESULTS)/5_4_route_eco.inputs $(ECO_PATCH_FILES) FORCE
+	+@$(ECO_STAMP) $@ --result $(ECO_RESULTS)/6_1_eco_place.odb --upstream $(RESULTS)/5_4_route_eco.inputs \
+	  --script flow/eco_place.tcl $(addprefix --file ,$(ECO_PATCH_FILES)) \
+	  --setting ECO_BASE=$(ECO_BASE) --setting ECO_FLOP='$(ECO_FLOP)' --setting ECO_RESULTS=$(ECO_RESULTS) \
+	  --setting ECO_REPORTS=$(ECO_REPORTS) --setting ECO_OBJECTS=$(ECO_OBJECTS)
+
+$(ECO_RESULTS)/6_1_eco_place.odb: $(ECO_RESULTS)/6_1_eco_place.inputs | $(ECO_BASE)
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	ECO_BASE=$(abspath $(ECO_BASE)) ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
+	  ECO_OBJECTS=$(abspath $(ECO_OBJECTS)) ECO_FLOP='$(ECO_FLOP)' \
+	  $(OPENROAD) flow/eco_place.tcl 2>&1 | tee $(ECO_LOGS)/6_1_eco_place.log || { touch -c -d @0 $@; exit 1; }
+	@test -f $@
+
+# A route that leaves violations keeps its database for inspection, dated back
+# so that make runs it again.
+$(ECO_RESULTS)/6_2_eco_route.inputs: $(ECO_RESULTS)/6_1_eco_place.inputs FORCE
+	+@$(ECO_STAMP) $@ --result $(ECO_RESULTS)/6_2_eco_route.odb --upstream $< \
+	  --script flow/eco_route.tcl --setting ROUTE_THREADS=$(ROUTE_THREADS)
+
+# An attempt that ends with exit code 3 stopped on a pin without an access
+# point, and the next one starts from the database it wrote (flow/eco_route.tcl).
+$(ECO_RESULTS)/6_2_eco_route.odb: $(ECO_RESULTS)/6_2_eco_route.inputs | $(ECO_RESULTS)/6_1_eco_place.odb
+	@mkdir -p $(ECO_LOGS)
+	rm -f $(ECO_RESULTS)/6_1_eco_retry.odb $(ECO_REPORTS)/eco_access_nets.txt
+	status=3; for attempt in 1 2 3; do \
+	  [ $$status -eq 3 ] || break; status=0; \
+	  $(ECO_SESSION) ECO_ROUTE_ATTEMPT=$$attempt openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_route.tcl 2>&1 | \
+	    tee $(ECO_LOGS)/6_2_eco_route_$$attempt.log || status=$$?; \
+	done; \
+	if [ $$status -ne 0 ]; then \
+	  if grep -q '^bratsk_psu_eco:routing[[:space:]]' signoff/pending 2>/dev/null; then \
+	    echo "eco route: violations remain, listed in signoff/pending"; \
+	  else touch -c -d @0 $@; exit 1; fi; \
+	fi
+	@test -f $@
+
+# The router's checker on the routed database, in a session that has not routed
+$(ECO_RESULTS)/6_3_eco_check.inputs: $(ECO_RESULTS)/6_2_eco_route.inputs FORCE
+	+@$(ECO_STAMP) $@ --result $(ECO_REPORTS)/eco_check.txt --upstream $< --script flow/eco_check.tcl
+
+$(ECO_REPORTS)/eco_check.txt: $(ECO_RESULTS)/6_3_eco_check.inputs | $(ECO_RESULTS)/6_2_eco_route.odb
+	$(ECO_SESSION) $(OPENROAD) flow/eco_check.tcl 2>&1 | tee $(ECO_LOGS)/6_3_eco_check.log || \
+	  if grep -q '^bratsk_psu_eco:routing[[:space:]]' signoff/pending 2>/dev/null; then \
+	    echo "eco check: violations remain, listed in signoff/pending"; \
+	  else touch -c -d @0 $@; exit 1; fi
+	@test -f $@
+
+# Fill, results and timing, then the routed nets compared with the base's,
+# which stops the stage where a clock net changed without a change of pins.
 ECO_FINAL_FILES := $(addprefix $(ECO_RESULTS)/6_final,.odb .def .v _pg.v .sdc)
 
-$(ECO_FINAL_FILES) &: $(ECO_BASE) $(ECO_PATCH_FILES) flow/eco.tcl flow/open.tcl eco/eco.mk
-	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	ECO_ROOM_FACTOR=$(ECO_ROOM_FACTOR) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
-	  ECO_BASE=$(abspath $(ECO_BASE)) ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
-	  ECO_OBJECTS=$(abspath $(ECO_OBJECTS)) ECO_FLOP='$(ECO_FLOP)' \
-	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_eco.log || { touch -c -d @0 $(ECO_FINAL_FILES); exit 1; }
+$(ECO_RESULTS)/6_final.inputs: $(ECO_RESULTS)/6_3_eco_check.inputs FORCE
+	+@$(ECO_STAMP) $@ $(addprefix --result ,$(ECO_FINAL_FILES)) --upstream $< \
+	  --script flow/eco_final.tcl --file scripts/net_changes.py
+
+$(ECO_FINAL_FILES) &: $(ECO_RESULTS)/6_final.inputs | $(ECO_REPORTS)/eco_check.txt $(RESULTS)/6_final.def
+	$(ECO_SESSION) $(OPENROAD) flow/eco_final.tcl 2>&1 | tee $(ECO_LOGS)/6_final.log || { touch -c -d @0 $(ECO_FINAL_FILES); exit 1; }
+	python3 scripts/net_changes.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+	  --changed $(ECO_REPORTS)/eco_nets.txt --report $(ECO_REPORTS)/eco_net_changes.txt || \
+	  { touch -c -d @0 $(ECO_FINAL_FILES); exit 1; }
 	@test -f $(ECO_RESULTS)/6_final.odb
 
 # GDS

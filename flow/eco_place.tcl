@@ -11,7 +11,7 @@ set objects_dir $::env(ECO_OBJECTS)
 file mkdir $results_dir $reports_dir
 set db [ord::get_db]
 set dbu [$tech getDbUnitsPerMicron]
-set report [open $reports_dir/eco.txt w]
+set report [open $reports_dir/eco_place.txt w]
 
 proc note {line} {
   puts $line
@@ -479,116 +479,80 @@ for {set row 0} {$row < 32} {incr row} {
 note "eco: lanes and flag flop checked against the revision's function"
 
 # PLACEMENT
-# New cells start at the centroid of the pins that they meet. Only the spacers
-# in a window around them are taken out, and the window grows until it has
-# ECO_ROOM_FACTOR times their area free. The cells are then spread evenly over
-# the window, in the order of their centroids, and the legalizer places them
-# with every other cell locked. Packed at the centroid with three times their
-# area free, the 152 cells of run r15 left 377 routing violations, 223 of them
-# inside the 10 um window.
+# Each new cell goes to the mean of its nets' centroids, a net's centroid being
+# that of its other pins. Nets of more than 16 pins (scan enable, clock) pull
+# nothing. The new cells pull one another, so the mean is taken again until it
+# settles, and the legalizer then places them with every base cell locked.
+# The base is routed but not filled, so no spacer is in the way.
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc net_center {net inst} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    return {}
+  }
+  set others [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {$iterm getInst}] $inst]
+  if {[llength $others] + [llength [$net getBTerms]] > 16} {
+    return {}
+  }
+  set points [lmap other $others {center $other}]
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $points] == 0} {
+    return {}
+  }
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
 foreach inst $added {
   $inst setLocation {*}[$read_select getLocation]
+  $inst setPlacementStatus PLACED
 }
-for {set pass 0} {$pass < 6} {incr pass} {
+set targets [dict create]
+for {set pass 0} {$pass < 20} {incr pass} {
+  set largest_step 0
   foreach inst $added {
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $net eq $clock_net} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        if {[$other getInst] ne $inst} {
-          lassign [[$other getInst] getLocation] x y
-          lappend xs $x
-          lappend ys $y
-        }
+      set point [net_center [$iterm getNet] $inst]
+      if {[llength $point] == 2} {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
       }
     }
-    if {[llength $xs] > 0} {
-      $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    if {[llength $xs] == 0} {
+      error "eco: [$inst getName] meets no net that gives it a place"
     }
+    set master [$inst getMaster]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+    lassign [$inst getLocation] old_x old_y
+    set largest_step [expr {max($largest_step, abs($x - $old_x) + abs($y - $old_y))}]
+    $inst setLocation $x $y
+    dict set targets $inst [list $x $y]
   }
-}
-set added_area 0
-set xs {}
-set ys {}
-foreach inst $added {
-  set master [$inst getMaster]
-  set added_area [expr {$added_area + double([$master getWidth]) * [$master getHeight]}]
-  lassign [$inst getLocation] x y
-  lappend xs $x
-  lappend ys $y
-}
-set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-
-set room_factor $::env(ECO_ROOM_FACTOR)
-set half [expr {2 * $dbu}]
-while 1 {
-  set spacers {}
-  set spacer_area 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {[$box xMin] >= $center_x - $half && [$box xMax] <= $center_x + $half &&
-        [$box yMin] >= $center_y - $half && [$box yMax] <= $center_y + $half} {
-      lappend spacers $inst
-      set spacer_area [expr {$spacer_area + double([$box getDX]) * [$box getDY]}]
-    }
-  }
-  if {$spacer_area >= $room_factor * $added_area || $half > 40 * $dbu} {
+  if {$largest_step < $dbu / 10} {
     break
   }
-  set half [expr {$half + $dbu}]
 }
-foreach inst $spacers {
-  odb::dbInst_destroy $inst
-}
-# Even spread: the cells, ordered by the y of their centroids, fill the rows
-# of a lattice over the window, each row ordered by x.
-set count [llength $added]
-set columns [expr {int(ceil(sqrt($count)))}]
-set lattice_rows [expr {int(ceil(double($count) / $columns))}]
-set pitch_x [expr {2.0 * $half / $columns}]
-set pitch_y [expr {2.0 * $half / $lattice_rows}]
-set by_y [lsort -command {apply {{a b} {
-  expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
-}}} $added]
-for {set row 0} {$row < $lattice_rows} {incr row} {
-  set members [lrange $by_y [expr {$row * $columns}] [expr {($row + 1) * $columns - 1}]]
-  set members [lsort -command {apply {{a b} {
-    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
-  }}} $members]
-  set column 0
-  foreach inst $members {
-    set master [$inst getMaster]
-    set x [expr {int($center_x - $half + ($column + 0.5) * $pitch_x - [$master getWidth] / 2)}]
-    set y [expr {int($center_y - $half + ($row + 0.5) * $pitch_y - [$master getHeight] / 2)}]
-    $inst setLocation $x $y
-    incr column
-  }
-}
-note [format "eco: %d spacers taken out of a window %.1f um wide around (%.1f, %.1f), %.1f um2 for %.1f um2 of new cells" \
-  [llength $spacers] [expr {2.0 * $half / $dbu}] [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}] \
-  [expr {$spacer_area / $dbu / $dbu}] [expr {$added_area / $dbu / $dbu}]]
+note [format "eco: targets settled after %d passes, last step %.2f um" [expr {$pass + 1}] [expr {double($largest_step) / $dbu}]]
 
-set added_set [dict create]
-foreach inst $added {
-  dict set added_set $inst 1
-}
 set locked {}
 foreach inst [$block getInsts] {
-  if {![dict exists $added_set $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $targets $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
-}
-foreach inst $added {
-  $inst setPlacementStatus PLACED
 }
 detailed_placement
 foreach inst $locked {
@@ -598,17 +562,35 @@ set violations [check_placement -verbose]
 if {$violations > 0} {
   error "eco: $violations cells are not legally placed"
 }
+global_connect
+
+# Displacement from the targets, and new cells near the core's edge
+set core [$block getCoreArea]
+set displacements {}
+set near_edge {}
+foreach inst $added {
+  lassign [dict get $targets $inst] target_x target_y
+  lassign [$inst getLocation] x y
+  lappend displacements [expr {double(abs($x - $target_x) + abs($y - $target_y)) / $dbu}]
+  set box [$inst getBBox]
+  if {[$box xMin] - [$core xMin] < 2.4 * $dbu || [$core xMax] - [$box xMax] < 2.4 * $dbu ||
+      [$box yMin] - [$core yMin] < 2.4 * $dbu || [$core yMax] - [$box yMax] < 2.4 * $dbu} {
+    lappend near_edge [$inst getName]
+  }
+}
 set boxes [lmap inst $added {$inst getBBox}]
-note [format "eco: new cells placed within (%.1f, %.1f) to (%.1f, %.1f) um" \
+note [format "eco: new cells placed within (%.1f, %.1f) to (%.1f, %.1f) um, moved %.2f um on average and %.2f um at most from their targets" \
   [expr {double([tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]) / $dbu}] \
   [expr {double([tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]) / $dbu}] \
   [expr {double([tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]) / $dbu}] \
-  [expr {double([tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]) / $dbu}]]
-global_connect
+  [expr {double([tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]) / $dbu}] \
+  [expr {[tcl::mathop::+ {*}$displacements] / [llength $displacements]}] [tcl::mathfunc::max {*}$displacements]]
+note "eco: [llength $near_edge] new cells within 2.4 um of the core's edge"
 
-# ROUTE
-# Every net whose pins changed loses its wires and is routed again.
-set rerouted {}
+# CHANGED NETS
+# Every net whose pins changed loses its wires, and the global route gives it
+# new guides. The other nets keep theirs.
+set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -618,119 +600,36 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    lappend rerouted $name
+    lappend changed $net
   }
 }
 global_route -end_incremental -verbose
-set route_arguments [list -output_drc $reports_dir/eco_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
-
-# On the routed base the router stopped on a pin of an untouched net that it
-# found no access point for (DRT-1231, run r14's database). That net loses
-# its wires too and the route runs again, at most three times.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_arguments} message]
-  set route_output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_output]
-  if {[llength $pins] == 0 || $attempt >= 3} {
-    error "eco: detailed route failed: $message"
-  }
-  foreach {_ pin} $pins {
-    set slash [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: no instance for pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend rerouted [$net getName]
-    }
-    note "eco: route attempt $attempt stopped at $pin, whose net is routed again"
+set missing_guides {}
+foreach net $changed {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    lappend missing_guides [$net getName]
   }
 }
-
-# The incremental route is given ECO_ROUTE_ITERATIONS iterations. Where
-# violations remain, every signal wire is removed and the whole design is
-# routed again on its guides, of which only the changed nets' are new, as the
-# base's route ECO does: the router then may move the neighbours' wires too.
-set route_violations [detailed_route_num_drvs]
-set route_violations_incremental $route_violations
-note "eco: $route_violations routing violations after the incremental route"
-if {$route_violations > 0} {
-  set rerouted {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend rerouted [$net getName]
-    }
-  }
-  note "eco: every signal net routed again on its guides"
-  set route_arguments [list -output_drc $reports_dir/eco_drc.rpt -verbose 1]
-  detailed_route {*}$route_arguments
+if {[llength $missing_guides] > 0} {
+  error "eco: no guides for [llength $missing_guides] changed nets, first [lindex $missing_guides 0]"
 }
-
-set antenna_report $reports_dir/eco_antennas.rpt
-set antenna_violations [check_antennas -report_file $antenna_report]
-set antenna_round 0
-while {$antenna_violations > 0 && $antenna_round < $::env(ROUTE_ANTENNA_ROUNDS)} {
-  incr antenna_round
-  note "eco: antenna repair, round $antenna_round: $antenna_violations nets"
-  repair_antennas
-  detailed_route {*}$route_arguments
-  set antenna_violations [check_antennas -report_file $antenna_report]
+set nets_out [open $reports_dir/eco_nets.txt w]
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $changed] {
+  puts $nets_out "[$net getName] [$net getSigType] [llength [$net getITerms]]"
 }
-set route_violations [detailed_route_num_drvs]
-note "eco: $route_violations routing violations and $antenna_violations antenna violations after the route"
-
-# FILL
-set fillers {}
-foreach library [$db getLibs] {
-  foreach master [$library getMasters] {
-    if {[$master getType] ne "CORE_SPACER"} {
-      continue
-    }
-    set metal 0
-    foreach box [$master getObstructions] {
-      if {[[$box getTechLayer] getType] eq "ROUTING"} {
-        incr metal
-      }
-    }
-    if {$metal == 0} {
-      lappend fillers [$master getName]
-    }
-  }
-}
-set before_fill [llength [$block getInsts]]
-filler_placement -prefix ECO_FILLER_ $fillers
-set spacers_added [expr {[llength [$block getInsts]] - $before_fill}]
-set violations [check_placement -verbose]
-if {$violations > 0} {
-  error "eco: $violations cells are not legally placed after fill"
-}
-global_connect
+close $nets_out
+note "eco: [llength $changed] nets changed pins ([llength [lsearch -all [lmap net $changed {$net getSigType}] CLOCK]] clock nets), listed in eco_nets.txt"
 
 # CHANGES
-# Spacers are counted apart from the logic cells.
 set cells_added {}
 set cells_resized {}
 set cells_moved {}
-set spacers_removed 0
 set present [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set present $name 1
   if {![dict exists $places_before $name]} {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-      lappend cells_added "$name [[$inst getMaster] getName]"
-    }
+    lappend cells_added "$name [[$inst getMaster] getName]"
     continue
   }
   lassign [dict get $places_before $name] location master
@@ -744,98 +643,30 @@ foreach inst [$block getInsts] {
 set cells_removed {}
 dict for {name place} $places_before {
   if {![dict exists $present $name]} {
-    if {[string match {*FILLER*} [lindex $place 1]]} {
-      incr spacers_removed
-    } else {
-      lappend cells_removed "$name [lindex $place 1]"
-    }
+    lappend cells_removed "$name [lindex $place 1]"
   }
 }
-
-
-# RESULTS
-# As in the base's final stage.
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-  }
-}
-set physical_cells {}
-foreach library [$db getLibs] {
-  foreach master [$library getMasters] {
-    set signals 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        incr signals
-      }
-    }
-    if {$signals == 0} {
-      lappend physical_cells [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_cells $results_dir/6_final.v
-write_verilog -include_pwr_gnd $results_dir/6_final_pg.v
-write_sdc -no_timestamp $results_dir/6_final.sdc
-write_def $results_dir/6_final.def
-write_db $results_dir/6_final.odb
-
-# SLACK AFTER
-estimate_parasitics -placement
-set estimated_after [channel_slack]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-write_spef $reports_dir/eco.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $reports_dir/eco.spef
-}
-set slack_after [channel_slack]
-set worst_after [worst_slacks]
-report_checks -from [get_cells -hierarchical "*g_channel_buffer*u_macro"] \
-  -to [get_pins -hierarchical "u_decode_core.u_pointer_crossbar.port_data*/D"] \
-  -path_delay max -fields {slew cap fanout} -digits 1 > $reports_dir/eco_channel_path.txt
-
 note ""
 note "CHANGES"
 note "cells added: [llength $cells_added]"
 note "cells removed: [llength $cells_removed]"
 note "cells resized: [llength $cells_resized]"
 note "cells moved: [llength $cells_moved]"
-note "spacers removed and placed: $spacers_removed and $spacers_added"
-note "nets rerouted: [llength $rerouted]"
-note "routing violations: $route_violations"
-note "antenna violations: $antenna_violations"
+note "nets with changed pins: [llength $changed]"
 note ""
-note "TIMING (func mode, worst of SS and FF)"
-note [format "channel read path setup slack, placement estimate, before: %.1f ps at %s" {*}$slack_before]
-note [format "channel read path setup slack, placement estimate, after:  %.1f ps at %s" {*}$estimated_after]
-note [format "channel read path setup slack, extracted, after: %.1f ps at %s" {*}$slack_after]
-note [format "worst setup and hold slack, placement estimate, before: %.1f ps and %.1f ps" [expr {[lindex $worst_before 0] * 1e12}] [expr {[lindex $worst_before 1] * 1e12}]]
-note [format "worst setup and hold slack, extracted, after: %.1f ps and %.1f ps" [expr {[lindex $worst_after 0] * 1e12}] [expr {[lindex $worst_after 1] * 1e12}]]
-note ""
-note "CELLS ADDED"
-foreach line $cells_added {
-  note $line
-}
-foreach {title list} [list "CELLS REMOVED" $cells_removed "CELLS RESIZED" $cells_resized "CELLS MOVED" $cells_moved] {
+note "TIMING BEFORE (func mode, placement estimate, worst of SS and FF)"
+note [format "channel read path setup slack: %.1f ps at %s" {*}$slack_before]
+note [format "worst setup and hold slack: %.1f ps and %.1f ps" [expr {[lindex $worst_before 0] * 1e12}] [expr {[lindex $worst_before 1] * 1e12}]]
+foreach {title list} [list "CELLS ADDED" $cells_added "CELLS REMOVED" $cells_removed "CELLS RESIZED" $cells_resized "CELLS MOVED" $cells_moved] {
   note ""
   note $title
   foreach line $list {
     note $line
   }
 }
-note ""
-if {$route_violations_incremental > 0} {
-  note "NETS REROUTED: every signal net, after the incremental route left $route_violations_incremental violations"
-} else {
-  note "NETS REROUTED"
-  foreach name [lsort $rerouted] {
-    note $name
-  }
-}
 close $report
 
-if {$route_violations > 0 || $antenna_violations > 0} {
-  error "eco: $route_violations routing and $antenna_violations antenna violations remain"
+write_db $results_dir/6_1_eco_place.odb
+if {[llength $cells_removed] + [llength $cells_resized] + [llength $cells_moved] > 0} {
+  error "eco: base cells were removed, resized or moved"
 }

@@ -1,15 +1,16 @@
 Flow runs
 =========
 
-These are the runs of the flow through placement, each on the RTL of its
-time with the list size set from the command line (``make place
-LIST_SIZE=n FLOW_DIR=build/flow_n``). Slack is setup at SS in functional
-mode, with ideal clocks because no run has reached the clock tree yet. It is
-taken from placement parasitics at placement and from global-route
-parasitics at global route. The macros have typical views only and carry the
-10% derate, so every slack here is an estimate. Area is the placed standard
-cells with the taps. Hold, DRC and routed overflow wait for the clock tree
-and detailed routing.
+The table holds every run that decided something, from the first global
+routes of the early RTL (r01 to r09, through placement or global route
+only) to the closing runs of both revisions. Each run names its commit or
+RTL of the time and its list size. Slack is setup at SS in functional mode,
+taken where the run stopped and marked so: from placement or global-route
+parasitics (with ideal clocks before the clock tree), after the tree, or as
+sign-off reads it on the routed database. The macros have typical views
+only and carry the 10% derate, so every slack here is an estimate. Area is the placed standard
+cells with the taps. The paragraphs below the table, and the record of each
+run, give the cause and the fix.
 
 .. list-table::
    :header-rows: 1
