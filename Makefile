@@ -368,7 +368,7 @@ own-checks:
 .PHONY: signoff base-signoff
 
 base-signoff: $(RESULTS)/6_final.gds
-	signoff run signoff/$(DESIGN_NAME).toml
+	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES)
 	scripts/own_checks.sh $(FLOW_DIR)
 
 signoff: base-signoff

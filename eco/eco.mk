@@ -159,5 +159,5 @@ eco: $(ECO_RESULTS)/6_final.gds
 .PHONY: eco-signoff
 
 eco-signoff: $(ECO_RESULTS)/6_final.gds
-	signoff run signoff/bratsk_psu_eco.toml
+	signoff run signoff/bratsk_psu_eco.toml -j $(NUM_CORES)
 	START_INPUT=$(RESULTS)/2_1_scan.odb scripts/own_checks.sh $(ECO_BUILD)
