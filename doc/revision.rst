@@ -139,23 +139,56 @@ copy.
 The ECO stage inserts the lanes at the net that every path of a bit from
 the two channel buffers shares, and checks each lane and the flag's next
 state by truth table against the revision's function before it places
-anything. It takes the spacers out of a square window around the new cells'
-centroid until the window has eight times their area free, spreads the new
-cells evenly over it, and legalizes them with every other cell locked. The
-nets whose pins changed lose their wires and are routed incrementally for
-eight iterations. Where violations remain, every signal wire is removed and
-the whole design is routed again on the guides, as the base's route ECO
-does, so that the router may move the neighbours' wires too. Then come the
-antenna rounds, the fill of the window and the results.
+anything. It starts from the base's routed database before fill and runs
+in four sessions, each of which saves its result:
 
-In run r17 the flop joined ``clknet_leaf_67_clk_tap_regs``, a leaf of the
-register tree with 10 sinks, at position 397 of chain 4, which grew to 723
-flops. No base cell was removed, resized or moved. The router ended at 586
-violations of its own count after both routes, which sign-off's routing,
-LVS and DRC checks did not find, and the stage stopped with that count as
-an error after writing its results. Sign-off ended in SIGNOFF PASS on the
-revision, with +115.1 ps of setup at SS, +1.69 ps of hold at FF and 618.2
-ps on the channel read path (runs/r17_eco.rst).
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - session
+     - work
+   * - placement (flow/eco_place.tcl)
+     - patch, truth tables, placement, global route of the changed nets
+   * - route (flow/eco_route.tcl)
+     - one detailed route of the changed nets, antenna rounds
+   * - routing check (flow/eco_check.tcl)
+     - the router's checker on the base and on the written revision
+   * - final (flow/eco_final.tcl)
+     - fill, results, extraction and the slack after the change, then the
+       comparison of every net's wires with the base (scripts/net_changes.py)
+
+Each new cell goes to the mean of its nets' centroids, a net's centroid
+being that of its other pins, and the mean is taken again until the new
+cells stop pulling one another. Nets of more than 16 pins (the flag's 48
+selects, the scan enable and the clock) pull nothing. The legalizer then
+places the new cells with every base cell locked. The base has no fill at
+that point, so there is room near every target and no spacer has to be
+taken out, and the fill that the final session places differs from the
+base's only where a new cell stands.
+
+Only the nets whose pins changed lose their wires and get new guides. The
+router is called once in its session, because OpenROAD's router keeps its
+copy of the design from one call to the next in a session and does not
+read wires removed in between (record of run r19). Where it stops on
+a pin without an access point (DRT-1231), the stage removes that net's
+wires too and starts the route again in a new session, at most three
+times. The stage stops unless the router's own count ends at 0. The
+routing check then runs the router's checker on the base before the ECO
+and on the routed revision, each in a session that has not routed, and
+lists the markers that only the revision has. The checker reports markers
+on the signed-off base too (905 in run r20) that neither the router nor
+sign-off's routing check counts, so its list is a report for review and
+does not stop the stage. The final session stops the stage where a clock
+net other than the flop's leaf was routed differently from the base.
+
+The patch changes the pins of 207 nets: the outputs of the 152 new cells,
+the 48 channel-word nets, which hand their loads to the lanes, and seven
+nets of the base at the flag flop (its clock leaf, the scan enable, the
+chain net ahead of it, and the outputs of the four registers of its next
+state). The router may also move base wires next to these nets while it
+clears its markers. We allow one such neighbour for each changed net, so
+signoff/bratsk_psu_eco.toml bounds ``nets_rerouted`` at 414.
 
 Verification
 ------------

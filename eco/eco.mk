@@ -103,16 +103,23 @@ $(ECO_RESULTS)/6_2_eco_route.odb: $(ECO_RESULTS)/6_2_eco_route.inputs | $(ECO_RE
 	fi
 	@test -f $@
 
-# The router's checker on the routed database, in a session that has not routed
+# The router's checker on the base before the ECO and on the routed revision,
+# each in a session that has not routed. On the base it reports markers
+# that neither the router nor sign-off's routing check counts (905 in run
+# r20), so the revision's markers are compared with the base's, and the
+# report lists those that only the revision has.
 $(ECO_RESULTS)/6_3_eco_check.inputs: $(ECO_RESULTS)/6_2_eco_route.inputs FORCE
-	+@$(ECO_STAMP) $@ --result $(ECO_REPORTS)/eco_check.txt --upstream $< --script flow/eco_check.tcl
+	+@$(ECO_STAMP) $@ --result $(ECO_REPORTS)/eco_check.txt --upstream $< --script flow/eco_check.tcl \
+	  --file scripts/compare_markers.py
 
 $(ECO_REPORTS)/eco_check.txt: $(ECO_RESULTS)/6_3_eco_check.inputs | $(ECO_RESULTS)/6_2_eco_route.odb
-	$(ECO_SESSION) $(OPENROAD) flow/eco_check.tcl 2>&1 | tee $(ECO_LOGS)/6_3_eco_check.log || \
-	  if grep -q '^bratsk_psu_eco:routing[[:space:]]' signoff/pending 2>/dev/null; then \
-	    echo "eco check: violations remain, listed in signoff/pending"; \
-	  else touch -c -d @0 $@; exit 1; fi
-	@test -f $@
+	ECO_CHECK_DATABASE=$(abspath $(ECO_BASE)) ECO_CHECK_REPORT=$(abspath $(ECO_REPORTS))/eco_check_base_drc.rpt \
+	  $(OPENROAD) flow/eco_check.tcl 2>&1 | tee $(ECO_LOGS)/6_3_eco_check_base.log
+	ECO_CHECK_DATABASE=$(abspath $(ECO_RESULTS))/6_2_eco_route.odb ECO_CHECK_REPORT=$(abspath $(ECO_REPORTS))/eco_check_drc.rpt \
+	  $(OPENROAD) flow/eco_check.tcl 2>&1 | tee $(ECO_LOGS)/6_3_eco_check.log
+	python3 scripts/compare_markers.py $(ECO_REPORTS)/eco_check_base_drc.rpt $(ECO_REPORTS)/eco_check_drc.rpt \
+	  --changed $(ECO_REPORTS)/eco_nets.txt > $@.new
+	mv $@.new $@
 
 # Fill, results and timing, then the routed nets compared with the base's,
 # which stops the stage where a clock net changed without a change of pins.

@@ -35,7 +35,11 @@ if {$failed} {
   set access_nets [open $reports_dir/eco_access_nets.txt a]
   foreach {_ pin} $pins {
     set slash [string last / $pin]
-    set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "eco route: no instance for pin $pin"
     }

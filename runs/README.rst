@@ -187,6 +187,33 @@ run, give the cause and the fix.
      - 0
      - 586 by the router, 0 by sign-off
      - 7,407 final
+   * - r18
+     - 13
+     - ``make signoff`` from a clean checkout of 1.0, SIGNOFF PASS
+     - +113.1 signed off
+     - 0
+     - +0.86 (func and shift, FF)
+     - 0
+     - 0
+     - 7,391 final
+   * - r19, revision
+     - 13
+     - ECO trial on r18's detailed route, stopped in the route
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 621 after the first iteration
+     - not measured
+   * - r20, revision
+     - 13
+     - ECO on r18's routed base, routed and checked
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - 0
+     - 0 by the router
+     - not measured yet
 
 r05 is ``make ci-flow`` on the RTL as it stands, at its own list size of 16:
 synthesis, placement, the floorplan check and the early sign-off run took
@@ -248,7 +275,7 @@ r10 is the first full run: the placement of the second r09 trial through our
 clock tree, global route with repair, a detailed route stopped after one
 iteration because it did not converge, fill, GDS and the whole sign-off in
 both modes. Its setup is met in every mode and corner; hold, slew, routing,
-DRC and LVS are not (record ``r10_full_run.rst``, picture ``r10_routed.png``).
+DRC and LVS are not (record ``r10_full_run.rst``).
 From r10 on, the WNS column gives sign-off's worst setup slack with extracted
 parasitics and propagated clocks.
 
@@ -273,8 +300,8 @@ converged in six iterations on 12 threads (24,200, 5,291, 4,278, 158, 1 and
 0 violations), against r10's 37,269 and 12,604 after two. Sign-off passed
 routing, DRC, LVS, IR drop, power and setup; one shift-mode hold path
 (-5.7 ps) and slew on 21 pins at SS and 43 at FF stayed open (record
-``r13_detailed_route.rst``, pictures ``r13_routed.png``,
-``r13_units_tree.png`` and ``r13_violations_iter1.png``).
+``r13_detailed_route.rst``, pictures ``r13_units_tree.png`` and
+``r13_violations_iter1.png``).
 
 r14 took r13's detailed route through the route ECO with a slew margin and
 the scan controls free, and a 9 ps shift-mode hold margin, then fill and
@@ -288,7 +315,7 @@ on a pin without an access point (record ``r15_eco_trial.rst``).
 r16 is ``make signoff`` on a fresh clone of commit 7cf7ec1 in an empty build
 folder. It repeated r14 stage by stage, ended in SIGNOFF PASS with our own
 checks passing 7 of 7, and took 2 hours 58 minutes (record
-``r16_clean_build.rst``, picture ``r16_routed.png``). It is the closing run
+``r16_clean_build.rst``). It is the closing run
 of the base.
 
 r17 is ``make eco`` on r16's filled database, with the new cells spread
@@ -297,4 +324,24 @@ moved none. The router ended at 586 violations both incrementally and with
 every net routed again, and the stage stopped with an error after writing
 its results. Sign-off's routing check, LVS and DRC found none of them, and
 the revision passed every other check (record ``r17_eco.rst``, pictures
-``r17_routed.png`` and ``r17_eco_cells.png``).
+``r17_eco_cells.png``).
+
+r18 is ``make signoff`` on a fresh clone of commit c59f0f2 (release 1.0),
+with its sign-off run taken at commit 25c5d1c, whose base stages have the
+same inputs. It repeated r16 stage by stage and figure by figure, and its
+sign-off ended in SIGNOFF PASS, now with the memory models' idle clock
+check (record ``r18_release_check.rst``, picture ``r18_routed.png``).
+
+r19 tried the reworked ECO stage on r18's detailed route and was stopped
+in the route's second iteration to free the machine for r18. It settled
+the placement by connectivity and explains r17's count from the router's
+state within a session (record ``r19_eco_trial.rst``).
+
+r20 is the reworked ECO stage on r18's routed database. Its second route
+session converged to 0 violations of the router's own count in five
+iterations, after the first stopped on the pin of r15 and r17 (record
+``r20_eco.rst``).
+
+The routed pictures of r10, r13, r16 and r17, under 1,000 px wide, were
+taken out of this folder. The databases of r10 and r13 are gone, so they
+could not be drawn again, and r18 rebuilt r16's base.

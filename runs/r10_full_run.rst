@@ -201,4 +201,6 @@ What follows
   guides that keep the trunk on M6 and M7.
 - Round the core up to whole row pairs, so that the start stays at or under
   48%.
-- The routed picture is ``r10_routed.png``.
+- The routed picture, 800 px wide, was taken out of runs/ with the other
+  routed pictures under 1,000 px. Its database is gone, so it could not
+  be drawn again.

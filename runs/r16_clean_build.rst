@@ -110,4 +110,6 @@ lock linked beside the clone::
    SIGNOFF PASS bratsk_psu: 29 passed; not applicable: frozen, antenna,
    rebuilt, levels, faults
 
-The routed picture is ``r16_routed.png`` (``make routed-picture``).
+The routed picture of r16, 480 px wide, was taken out of runs/ with the
+other routed pictures under 1,000 px. Run r18 rebuilt this base from the
+same stages, and its picture is ``r18_routed.png``.

@@ -169,4 +169,5 @@ flop longer (723). The first run of the checks failed utilization because
 it looked for a starting database in the revision's own results. ``make
 eco-signoff`` now points it at the base's.
 
-The routed picture is ``r17_routed.png``.
+The routed picture, 480 px wide, was taken out of runs/ with the other
+routed pictures under 1,000 px.

@@ -55,27 +55,29 @@ def classes(marker, changed, new_box, core, edge):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("router")
-    parser.add_argument("check")
+    parser.add_argument("first")
+    parser.add_argument("second")
+    parser.add_argument("--labels", nargs=2, default=["base", "revision"])
     parser.add_argument("--changed", required=True, help="nets whose pins changed, name first on each line")
     parser.add_argument("--new-box", type=float, nargs=4, help="box of the new cells, um")
     parser.add_argument("--core", type=float, nargs=4, help="core box, um")
     parser.add_argument("--edge", type=float, default=2.4)
     arguments = parser.parse_args()
 
-    router = read_markers(arguments.router)
-    check = read_markers(arguments.check)
+    router = read_markers(arguments.first)
+    check = read_markers(arguments.second)
+    first_label, second_label = arguments.labels
     with open(arguments.changed) as handle:
         changed = {line.split()[0] for line in handle if line.strip()}
     router_keys = Counter(key(marker) for marker in router)
     check_keys = Counter(key(marker) for marker in check)
     both = sum((router_keys & check_keys).values())
-    print(f"router's markers: {len(router)}")
-    print(f"checker's markers: {len(check)}")
+    print(f"{first_label} markers: {len(router)}")
+    print(f"{second_label} markers: {len(check)}")
     print(f"in both, by type, layer, box and sources: {both}")
-    print(f"router's only: {len(router) - both}")
-    print(f"checker's only: {len(check) - both}")
-    for title, markers in (("ROUTER", router), ("CHECKER", check)):
+    print(f"{first_label} only: {len(router) - both}")
+    print(f"{second_label} only: {len(check) - both}")
+    for title, markers in ((first_label.upper(), router), (second_label.upper(), check)):
         print()
         print(f"{title} BY TYPE AND LAYER")
         for (kind, layer), count in sorted(Counter((m["type"], m["layer"]) for m in markers).items()):
@@ -86,6 +88,11 @@ def main():
             tally.update(classes(marker, changed, arguments.new_box, arguments.core, arguments.edge))
         for name, count in sorted(tally.items()):
             print(f"  {name}: {count}")
+    print()
+    print(f"{second_label.upper()} ONLY")
+    for marker_key in sorted((check_keys - router_keys).elements()):
+        kind, layer, box, sources = marker_key
+        print(f"  {kind} on {layer} at ({box[0]}, {box[1]}) - ({box[2]}, {box[3]}): {' '.join(sources)}")
 
 
 if __name__ == "__main__":

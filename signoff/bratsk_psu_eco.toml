@@ -83,3 +83,7 @@ max = 200
 figure = "eco_cells"                   # every cell that the ECO touches
 value = "cells_added + cells_removed + cells_resized + cells_moved"
 max = 200
+
+[[goal]]
+figure = "nets_rerouted"               # the 207 nets whose pins change, and one neighbour for each
+max = 414

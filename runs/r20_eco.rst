@@ -1,0 +1,95 @@
+r20: the revision's ECO on r18's routed base
+============================================
+
+r20 is the reworked ECO stage on r18's routed database before fill
+(``5_4_route_eco.odb``), in a working folder whose base results are r18's.
+The placement session ran from commit e5ed557 by ``make eco``, with 3
+threads, the route sessions with the pinned 12. The first route session
+stopped on a pin without an access point, and the stage's answer to that
+failed on the instance's escaped name (fixed in the next commit), so the
+second route session was started by hand from a database in which that
+pin's net had lost its wires, as the stage does. ``make eco`` then ran the
+routing check and the final stage.
+
+Placement
+---------
+
+The placement repeated r19's on this database::
+
+   eco: u_channel_input.read_halve_q$_DFFE_PP_ on clock leaf clknet_leaf_67_clk_tap_regs (10 pins), scan input from _04340_, QN to the scan input of u_channel_input.read_select$_DFFE_PP_
+   eco: u_channel_input.read_halve_q$_DFFE_PP_ is flop 397 of 723 in scan chain 4
+   eco: 152 cells added: the flop, 6 next-state gates and 145 lane cells
+   eco: targets settled after 13 passes, last step 0.07 um
+   eco: new cells placed within (5.1, 35.4) to (33.5, 91.5) um, moved 1.15 um on average and 12.91 um at most from their targets
+   eco: 0 new cells within 2.4 um of the core's edge
+   eco: 207 nets changed pins (1 clock nets), listed in eco_nets.txt
+
+No base cell was removed, resized or moved. The one clock net whose pins
+changed is the flop's leaf.
+
+Route
+-----
+
+The first session's pin access passed, and its first iteration reported
+at 60% the error of r15 and r17, on the same pin, and stopped at 70%::
+
+   [ERROR DRT-1231] Pin u_decode_core.engine2_kind\[0\]$_DFF_P_/SE does not have access point
+
+The flop sits at (71.6, 74.0) um, 38 um east of the nearest new cell, and
+none of its neighbours changed, so the pin access of cells next to new
+ones is not the cause. Its net is ``net9976``, a leaf of the scan-enable
+tree with 59 pins. r19, on the base's detailed route before the route ECO,
+routed past this point without the error, which points to the base's
+route ECO, where every net is routed again. We did not find what in that
+route takes the access point away.
+
+The second session started from the placed database with ``net9976``'s
+wires removed. It routed the changed nets and that net, and converged in
+five iterations, with no antenna violation::
+
+   violations by iteration:   593  251  223  29  0
+   pin access 4 min 42 s, detailed route 43 min 55 s, session 49 min 45 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - r17 (release 1.0)
+     - r20
+   * - start
+     - r16's filled database
+     - r18's routed database before fill
+   * - nets given new wires
+     - 207, the scan-enable leaf, then every net
+     - 207 and the scan-enable leaf
+   * - router's own count at the end
+     - 586
+     - 0
+   * - route time
+     - 1 hour 43 minutes for the stage
+     - 25 minutes to the stop, then 50 minutes
+
+Routing check
+-------------
+
+The router's checker, run on r18's routed database before the ECO in a
+session that had not routed, reports 905 markers, although the router and
+sign-off's routing check count none on that base: 587 end-of-line
+keep-outs, 123 metal spacings, 85 end-of-line spacings, 80 corner spacings
+and 42 minimum widths, on M1 to M6. On r20's routed database it reports
+the same 905, marker for marker, and 12 more. All 12 lie in the box of the
+new cells, on M3 and M4, and each names a new net or a net whose pins
+changed:
+
+- eight on a 42 x 24 nm M4 piece of ``eco_halve_119_Y`` at (7.19, 87.79)
+  um: six end-of-line keep-outs, an end-of-line spacing and a metal
+  spacing;
+- four corner spacings, three between a new net (``eco_halve_48_Y``,
+  ``eco_halve_116_Y``, ``eco_halve_100_Y``) and a neighbour, and one
+  between ``_17231_`` and a crossbar net.
+
+The router's own list is empty, so the router does not count them either.
+They are of the kinds that the checker reports on the signed-off base, and
+whether sign-off's routing check counts them is for the revision's
+sign-off to show.
