@@ -155,8 +155,8 @@ in four sessions, each of which saves its result:
    * - routing check (flow/eco_check.tcl)
      - the router's checker on the base and on the written revision
    * - final (flow/eco_final.tcl)
-     - fill, results, extraction and the slack after the change, then the
-       comparison of every net's wires with the base (scripts/net_changes.py)
+     - fill and results, then the comparison of every net's wires with the
+       base (scripts/net_changes.py)
 
 Each new cell goes to the mean of its nets' centroids, a net's centroid
 being that of its other pins, and the mean is taken again until the new

@@ -72,28 +72,3 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 write_sdc -no_timestamp $results_dir/6_final.sdc
 write_def $results_dir/6_final.def
 write_db $results_dir/6_final.odb
-
-# SLACK AFTER
-# Extraction rewrites the routed wires of the session, so it comes after the
-# results are written.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-write_spef $reports_dir/eco.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $reports_dir/eco.spef
-}
-set macros [get_cells -hierarchical "*g_channel_buffer*u_macro"]
-set registers [get_pins -hierarchical "u_decode_core.u_pointer_crossbar.port_data*/D"]
-set path [lindex [find_timing_paths -from $macros -to $registers -group_path_count 1 -path_delay max] 0]
-if {$path eq ""} {
-  error "eco final: no path from the channel buffers to the read-data registers"
-}
-report_checks -from $macros -to $registers -path_delay max -fields {slew cap fanout} -digits 1 \
-  > $reports_dir/eco_channel_path.txt
-set report [open $reports_dir/eco_final.txt w]
-puts $report "TIMING AFTER (func mode, extracted, worst of SS and FF)"
-puts $report [format "channel read path setup slack: %.1f ps at %s" \
-  [get_property $path slack] [get_full_name [get_property $path endpoint]]]
-puts $report [format "worst setup and hold slack: %.1f ps and %.1f ps" \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-close $report

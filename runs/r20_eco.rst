@@ -93,3 +93,39 @@ The router's own list is empty, so the router does not count them either.
 They are of the kinds that the checker reports on the signed-off base, and
 whether sign-off's routing check counts them is for the revision's
 sign-off to show.
+
+Final stage and the nets against the base
+-----------------------------------------
+
+The first final session wrote its results and then crashed with a
+segmentation fault in the extraction that followed, with both corners
+loaded. The extraction was taken out of the stage, and the channel read
+path is timed instead by scripts/stage_slack.tcl on the final database, as
+for r16 and r17. The second final session wrote the results, and
+scripts/net_changes.py compared every net's wires with r18's final DEF::
+
+   nets in the base: 56513
+   nets in the revision: 56665
+   nets whose pins changed: 207, of them clock nets: 1 clknet_leaf_67_clk_tap_regs
+   nets routed differently from the base: 366
+   of them with unchanged pins: 159
+   clock nets with unchanged pins routed differently: 60
+   nets of the base missing from the revision: 0
+   net_changes: 60 clock nets rerouted without a change of pins, 0 nets removed
+
+The comparison stopped the stage, so ``make eco`` ended with an error and
+streamed no GDS. Of the 60 clock nets, 5 differ only in the TAPER keyword
+of their segments at pins, with the same points, and 55 have segments on
+new tracks: the trunk nets, the roots and branches of the bank clocks, the
+memory and port taps, delay nets of both trees, and leaves such as
+``clknet_leaf_89_clk_tap_regs`` at (26, 133) um, far from the new cells.
+The second route session routed the scan-enable leaf ``net9976`` again
+from scratch, across the block, and cleared its markers by moving the
+wires around it, so we take that net as the cause. The stage's answer to
+DRT-1231 therefore costs the kept clock wires, and the change that the
+revision needs would leave them alone only if that pin kept its access, or
+if the clock nets were held as fixed shapes while the router works.
+
+The 366 nets routed differently are within the goal of 414 that
+signoff/bratsk_psu_eco.toml sets on ``nets_rerouted``, against r17's
+27,026.

@@ -39,9 +39,8 @@ foreach inst $new_cells {
 }
 set boxes [lmap inst $new_cells {$inst getBBox}]
 foreach name $nets {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    lappend boxes [$wire getBBox]
+  foreach iterm [[$block findNet $name] getITerms] {
+    lappend boxes [[$iterm getInst] getBBox]
   }
 }
 set x0 [expr {double([tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]) / $dbu - $margin}]
