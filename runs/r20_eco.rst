@@ -198,3 +198,24 @@ above either.
 Hold at FF is 1.07 ps thinner than r17's and 0.24 ps thinner than the
 base's, in both modes. The stage does not repair hold, and we did not read
 the path behind the new worst hold.
+
+Our own checks on r20's final database (``START_INPUT`` the base's scan
+database, as ``make eco-signoff`` sets it)::
+
+   reset            PASS  RESET CHECK PASS unknowns=0 codewords=2
+   SLVT share       PASS  placed cells 55375 (taps and fill 155481 aside), SLVT 7421 = 13.4%
+   utilization      PASS  starting 48.0% (limit 48%), now 51.0%
+   clock tree SS    PASS  SS, insertion at most 326.3 ps, skew at most 71.8 ps
+   clock tree FF    PASS  FF, insertion at most 227.9 ps, skew at most 58.7 ps
+   revision room    PASS  REVISION ROOM PASS
+   scan shift       PASS  8 chains, longest 723 flops, 1517 shift cycles
+   own checks: 7 of 7 passed, 0 open, logs in build/own_checks/eco
+
+What is left
+------------
+
+- The clock nets: hold them as fixed shapes while the router works, or
+  keep the access point of ``engine2_kind[0]``'s scan enable so that its
+  net needs no new route. Either needs a new route session.
+- ``make eco`` and ``make signoff`` from a clean checkout, which r20 did not
+  run: its route and its GDS were run by hand.
