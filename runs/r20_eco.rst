@@ -40,8 +40,11 @@ none of its neighbours changed, so the pin access of cells next to new
 ones is not the cause. Its net is ``net9976``, a leaf of the scan-enable
 tree with 59 pins. r19, on the base's detailed route before the route ECO,
 routed past this point without the error, which points to the base's
-route ECO, where every net is routed again. We did not find what in that
-route takes the access point away.
+route ECO, where every net is routed again. In both databases the cells
+within 1.6 um of the flop are the same 30 at the same places, and the
+pin's stored access point is the same (M1 at (0.225, 0.045) um in the
+cell), so the difference lies in the wires around the pin, not in the
+placement. We did not find which wire takes the access point away.
 
 The second session started from the placed database with ``net9976``'s
 wires removed. It routed the changed nets and that net, and converged in
