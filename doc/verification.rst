@@ -733,8 +733,24 @@ marks the cycle in which a leaf's result is due. The RTL asserts
 ``rtl/decode_core.v``). A copy of the engine model, not kept, that
 withheld ``eng_res_valid`` on one leaf result (the 11th or the 601st of
 ``lists``) stopped both the RTL and the mutated copy at that assertion, so
-a run with it cannot pass on the design. The mutant stays a survivor until
-the interface defines that case.
+a run with it cannot pass on the design.
+
+Two other ways to reach the mutant's case through the ports were looked
+for, by reading ``rtl/decode_core.v``, and were not run. A reset between a
+leaf command and its result cannot leave ``result_leaf`` set without a
+result: ``port_leaf``, ``engine1_leaf``, ``engine2_leaf`` and
+``result_leaf`` are all cleared by the core reset, so after a reset the
+pipeline holds no leaf until the sequencer sends a new command, whose
+result the engine gives with ``eng_res_valid`` high. Scan and test mode do
+not reach it in a functional run, because the interface asks that
+``scan_en`` and ``test_mode`` be low in functional operation ("Interface of
+bratsk_psu", section Ports), and the mutant changes only the selection
+unit's view of a result. Under the engine contract ``result_leaf`` high
+implies ``result_valid`` high, so the mutant and the RTL agree on every
+input that the interface allows. The mutant stays a survivor until the
+interface defines a case with a leaf result due and ``eng_res_valid``
+low; defining one would add behaviour to the design, which is not done to
+remove a mutant.
 
 Bad inputs
 ~~~~~~~~~~

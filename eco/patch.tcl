@@ -29,7 +29,12 @@ proc read_cells {} {
 foreach file $::env(ECO_FILES) {
   read_verilog -defer -sv -D SYNTHESIS $file
 }
-read_verilog -defer -lib $::env(PROJECT_ROOT)/macros/fakeregfile_128x64.v $::env(PROJECT_ROOT)/macros/fakeram_256x128.v
+# The macros are black boxes here, taken from their Liberty views: their
+# simulation models carry the idle clock check, whose real-time variables
+# Yosys does not read.
+foreach macro {fakeregfile_128x64 fakeram_256x128} {
+  read_liberty -lib $platform_dir/lib/NLDM/$macro.lib
+}
 hierarchy -top decode_core
 yosys proc
 opt_clean
