@@ -151,7 +151,8 @@ in four sessions, each of which saves its result:
    * - placement (flow/eco_place.tcl)
      - patch, truth tables, placement, global route of the changed nets
    * - route (flow/eco_route.tcl)
-     - one detailed route of the changed nets, antenna rounds
+     - one detailed route of the changed nets with the clock nets held,
+       antenna rounds
    * - routing check (flow/eco_check.tcl)
      - the router's checker on the base and on the written revision
    * - final (flow/eco_final.tcl)
@@ -170,7 +171,15 @@ base's only where a new cell stands.
 Only the nets whose pins changed lose their wires and get new guides. The
 router is called once in its session, because OpenROAD's router keeps its
 copy of the design from one call to the next in a session and does not
-read wires removed in between (record of run r19). Where it stops on
+read wires removed in between (record of run r19). The router also moves
+the wires of nets that it was not asked to route wherever the nets that it
+routes need their tracks, clock nets included, and a wire type of FIXED does
+not stop it. While it works, every clock net whose pins did not change is
+therefore held as special wiring: the stage detaches the net's wire and
+keeps it in the database, writes the same shapes as special wires, which the
+router reads as fixed shapes of a net that it does not route, and after the
+route removes them and attaches the kept wire again. Only the flag flop's
+clock leaf is routed with the changed nets. Where the router stops on
 a pin without an access point (DRT-1231), the stage removes that net's
 wires too and starts the route again in a new session, at most three
 times. The stage stops unless the router's own count ends at 0. The
