@@ -42,6 +42,18 @@ if {[dict size $changed_nets] == 0} {
   error "eco route: no changed nets in $reports_dir/eco_nets.txt"
 }
 
+# The router computes no access for the pins of a special net, but where it
+# computes a cell's pin access afresh it still writes the old access points
+# of such pins back to the database, which crashed the router as it ended
+# (segmentation fault in dbITerm::setAccessPoint, closing run of release
+# 1.1). The pins of a held net therefore give up their stored access points,
+# which only the router reads; the router writes none back for them.
+proc clear_access_points {net} {
+  foreach iterm [$net getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+
 proc hold_clock_nets {block changed_nets} {
   set held {}
   set shape_count 0
@@ -61,6 +73,7 @@ proc hold_clock_nets {block changed_nets} {
       # otherwise) is held too, so that the router does not route it.
       $net setSpecial
       $net clearGuides
+      clear_access_points $net
       lappend held [list $net NULL NULL]
       incr unwired
       continue
@@ -97,6 +110,7 @@ proc hold_clock_nets {block changed_nets} {
     # The router checks a special net's guides against pins that it does
     # not connect (DRT-0218), and a held net needs no guide: its guides go.
     $net clearGuides
+    clear_access_points $net
     lappend held [list $net $wire $swire]
   }
   puts "eco route: [llength $held] clock nets held as special wiring, $shape_count shapes, $unwired of the nets without wires"
