@@ -207,7 +207,25 @@ run, give the cause and the fix.
      - not measured
    * - r20, revision
      - 13
-     - ECO on r18's routed base, routed and checked
+     - ECO on r18's routed base, sign-off by hand, 55 clock nets moved
+     - +113.1 signed off
+     - 0
+     - +0.62 (FF)
+     - 0
+     - 0 by the router and by sign-off
+     - 7,407 final
+   * - r21
+     - 13
+     - base rebuilt from a fresh clone and signed off, SIGNOFF PASS
+     - +113.1 signed off
+     - 0
+     - +0.86 (func and shift, FF)
+     - 0
+     - 0
+     - 7,391 final
+   * - r21, revision
+     - 13
+     - ECO with the clock nets held, in progress
      - not measured yet
      - not measured yet
      - not measured yet
@@ -341,6 +359,11 @@ r20 is the reworked ECO stage on r18's routed database. Its second route
 session converged to 0 violations of the router's own count in five
 iterations, after the first stopped on the pin of r15 and r17 (record
 ``r20_eco.rst``).
+
+r21 is the closing run of release 1.1: the base rebuilt from a fresh clone
+and signed off, figure for figure as r16 and r18, and the revision's ECO
+stage with the clock nets held while the router works, in the same folder
+moved on to the stage's fixes (record ``r21_release.rst``).
 
 The routed pictures of r10, r13, r16 and r17, under 1,000 px wide, were
 taken out of this folder. The databases of r10 and r13 are gone, so they

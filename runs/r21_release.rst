@@ -1,0 +1,132 @@
+r21: closing run of release 1.1
+===============================
+
+r21 rebuilt the base from a fresh clone and ran the revision's ECO stage on
+the routed base in the same folder, with the lock beside it. It was not
+one ``make signoff`` from a clean checkout of one commit:
+
+- The clone was made of commit 2be5c94 into an empty folder, and ``make
+  base-signoff NUM_CORES=10`` built the base from synthesis to GDS, ran
+  the sign-off command and our own checks (13:19 to 18:10).
+- While the base's route ECO ran, the folder was moved on to commits that
+  change only the revision's stage and the documents: the patch reads the
+  macros from their Liberty views (e401c7e), and the route holds the clock
+  nets (4cfd553, 8743a03). No base stage's stamp changed.
+- ``make eco NUM_CORES=4`` then ran the revision's stage, the first time
+  beside the base's sign-off run. Its route crashed as it ended (below),
+  the stage was fixed in 8743a03, and ``make eco`` ran again from its route.
+
+The machine was slower than in r16 and r18: the detailed route of 12
+threads took 89 minutes (r16 53, r18 76) and the route ECO 95 (r16 53),
+with nothing else running during the route ECO.
+
+Base
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - finished
+     - minutes
+   * - synthesis
+     - 13:27
+     - 8
+   * - floorplan, macros, pins, taps, grid
+     - 13:28
+     - 1
+   * - global placement, scan chains, repair, detailed placement
+     - 13:39
+     - 11
+   * - clock tree, shift-mode hold
+     - 13:52
+     - 13
+   * - global route with repair
+     - 14:12
+     - 20
+   * - detailed route
+     - 15:40
+     - 89
+   * - shift-mode hold on the routed wires
+     - 15:43
+     - 3
+   * - route ECO (repair and second route)
+     - 17:18
+     - 95
+   * - fill, final database, GDS
+     - 17:19
+     - 1
+   * - sign-off run (``-j 10``, beside the revision's placement and route)
+     - 18:03
+     - 44
+   * - own checks
+     - 18:10
+     - 7
+
+The base took 4 hours 51 minutes. Both detailed routes went through r16's
+counts::
+
+   detailed route:  24,200  5,291  4,278  158  1  0
+   route ECO:       24,321  5,109  4,284  162  4  3  3  0
+
+``signoff run signoff/bratsk_psu.toml -j 10`` ended in SIGNOFF PASS with
+29 checks passed, ``lock`` and ``record`` (16 of 16) included. Its figures
+repeat r16 and r18: setup +113.1 ps at func SS, hold +0.86 ps at FF,
+94.95 mW, 52,428 synthesized cells, die 25,884 um². Our own checks passed
+7 of 7: SLVT 13.4% of 55,223 placed cells, 48.0% at the start, clock tree
+SS 326.3 and 71.7 ps, FF 227.7 and 58.4 ps, 8 chains in 1,517 shift
+cycles.
+
+Revision: placement
+-------------------
+
+The placement repeated r20's, cell for cell::
+
+   eco: 152 cells added: the flop, 6 next-state gates and 145 lane cells
+   eco: targets settled after 13 passes, last step 0.07 um
+   eco: new cells placed within (5.1, 35.4) to (33.5, 91.5) um, moved 1.15 um on average and 12.91 um at most from their targets
+   eco: 0 new cells within 2.4 um of the core's edge
+   eco: 207 nets changed pins (1 clock nets), listed in eco_nets.txt
+
+Revision: route with the clock nets held
+----------------------------------------
+
+In r20 the second route session moved 55 clock nets while it routed the
+scan-enable leaf ``net9976`` again. The router reads every net of the
+database and moves the wires of any net that is not special where the nets
+that it routes need the tracks. It also writes every such net's wires
+back from its own copy when it ends (``io::Writer::updateDb`` in OpenROAD's
+router destroys each wire that is not FIXED and writes it again), which
+explains the five clock nets of r20 that differed only in their TAPER
+keywords. The stage therefore holds each clock net whose pins did not
+change as special wiring while the router works (doc/revision.rst): 892
+nets, 41,402 shapes, and one clock net without wires, which is held too.
+
+Run 1, at 4fdc6a5:
+
+- Attempt 1 stopped on DRT-1231 at ``u_decode_core.engine2_kind[0]``'s
+  scan enable, as in r15, r17 and r20. The router raises it when none of
+  a pin's access points lies inside the box of the worker that routes the
+  pin (``FlexDRWorker::initNet_term``); the stage removed ``net9976``'s
+  wires and wrote the retry database with every clock wire back on its
+  net.
+- Attempt 2 converged with the clock nets held, in 29 minutes of detailed
+  route on 12 threads (r20: 44 minutes without them)::
+
+     violations by iteration:   478  178  163  4  0
+
+  Then the router crashed as it wrote its results: a segmentation fault
+  in ``odb::dbITerm::setAccessPoint`` from
+  ``io::Writer::updateDbAccessPoints``. Reading that writer in OpenROAD's
+  source, not in a debugger: where the router has computed a cell's pin
+  access afresh, it writes each of the cell's pins' access points back,
+  skipping only pins without a net, while for the block's own pins it
+  also skips those on special nets. We take the crash to be a stale
+  access point of a held net's pin, which the router does not route.
+- Fix (8743a03): before the route, the pins of each held net give up
+  their stored access points, so that the router reads none for them and
+  writes none back.
+
+Run 2, at 8743a03, was in its second route session at this commit. The
+comparison of the revision's wires with the base's, the routing check, the
+revision's timing and its sign-off are not yet done.
