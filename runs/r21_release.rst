@@ -127,6 +127,15 @@ Run 1, at 4fdc6a5:
   their stored access points, so that the router reads none for them and
   writes none back.
 
-Run 2, at 8743a03, was in its second route session at this commit. The
-comparison of the revision's wires with the base's, the routing check, the
-revision's timing and its sign-off are not yet done.
+Run 2, at 8743a03, repeated run 1's route and ended without the crash.
+Attempt 1 stopped on the same pin. Attempt 2 went through the same counts,
+478, 178, 163, 4, 0, in 26 minutes of detailed route on 12 threads (1,910
+seconds for the session with pin access), found no antenna violation, and
+gave the 892 held clock nets their wires back::
+
+   routing violations: 0
+   antenna violations: 0 after 0 repair rounds
+   clock nets held as special wiring: 892
+
+The comparison of the revision's wires with the base's, the routing check,
+the revision's timing and its sign-off were still running at this commit.
