@@ -199,14 +199,17 @@ state). The router may also move base wires next to these nets while it
 clears its markers. We allow one such neighbour for each changed net, so
 signoff/bratsk_psu_eco.toml bounds ``nets_rerouted`` at 414.
 
-On r18's routed base (run r20) the stage placed the 152 cells within 1.15
-um of their targets on average, none at the core's edge. The first route
-session stopped on DRT-1231 at the scan enable of ``engine2_kind[0]``, an
-untouched flop 38 um from the nearest new cell, and the second, with that
-net's wires removed, converged to 0 in five iterations. 366 nets came out
-routed differently from the base, but 55 of them are clock nets moved
-around the scan-enable net that the second session routed again, so the
-final stage stops and the revision is not yet closed by ``make eco``. The
+On r18's routed base (run r20), without the held clock nets, the stage
+placed the 152 cells within 1.15 um of their targets on average, none at
+the core's edge, and its route converged, but 55 clock nets moved around
+the scan-enable net that the second session routed again, so the final
+stage stopped. In the closing run of release 1.1 (run r21) the placement
+was the same, the first route session stopped on DRT-1231 at the scan
+enable of ``engine2_kind[0]``, an untouched flop 38 um from the nearest new
+cell, and the second, with that net's wires removed and the 892 clock nets
+held, converged to 0 in five iterations. 315 nets came out routed
+differently from the base: the 207 whose pins changed and 108 neighbours,
+within the bound of 414, and no clock net but the flop's leaf. The
 channel read path keeps 618.2 ps at SS, extracted (base 718.4 ps).
 
 Verification

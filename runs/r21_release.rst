@@ -137,5 +137,107 @@ gave the 892 held clock nets their wires back::
    antenna violations: 0 after 0 repair rounds
    clock nets held as special wiring: 892
 
-The comparison of the revision's wires with the base's, the routing check,
-the revision's timing and its sign-off were still running at this commit.
+``make eco`` then ran the routing check and the final stage, streamed the
+GDS and exited 0. Run 2 took 67 minutes, from 18:25 to 19:32: the first
+route session 16, the second 32, the routing check 17, the final stage and
+the GDS 2.
+
+Nets rerouted, before and after
+-------------------------------
+
+scripts/net_changes.py compared every net's wires in the revision's final
+DEF with the base's::
+
+   nets in the base: 56513
+   nets in the revision: 56665
+   nets whose pins changed: 207, of them clock nets: 1 clknet_leaf_67_clk_tap_regs
+   nets routed differently from the base: 315
+   of them with unchanged pins: 108
+   clock nets with unchanged pins routed differently: 0
+   nets of the base missing from the revision: 0
+
+No clock net but the flag flop's leaf changed, and the 108 neighbours
+include the scan-enable leaf ``net9976`` that the second session routed
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - r17 (release 1.0)
+     - r20
+     - r21
+   * - start
+     - r16's filled database
+     - r18's routed database before fill
+     - r21's routed database before fill
+   * - nets given new wires
+     - 207, the scan-enable leaf, then every net
+     - 207 and the scan-enable leaf
+     - 207 and the scan-enable leaf, 892 clock nets held
+   * - router's own count at the end
+     - 586
+     - 0
+     - 0
+   * - nets routed differently from the base
+     - 27,026 (sign-off's count)
+     - 366, of them 159 with unchanged pins
+     - 315, of them 108 with unchanged pins
+   * - clock nets moved without a change of pins
+     - every clock net routed again
+     - 60 (55 on new tracks, 5 in TAPER only)
+     - 0
+   * - route time
+     - 1 hour 43 minutes for the stage
+     - 25 minutes to the stop, then 50
+     - 16 minutes to the stop, then 32
+   * - ``make eco``
+     - exit 2 after 2 hours 14 minutes
+     - stopped; route session by hand
+     - exit 0, 67 minutes from the route
+   * - channel read path, SS extracted
+     - 618.2 ps
+     - 618.2 ps
+     - 618.2 ps
+
+The goal on ``nets_rerouted`` in signoff/bratsk_psu_eco.toml is at most
+414: the 207 nets whose pins changed and one neighbour for each
+(doc/revision.rst).
+
+Routing check
+-------------
+
+The router's checker, each time in a session that had not routed, reports
+905 markers on the base before the ECO and 925 on the revision: 900 in
+both by type, layer, box and sources, 5 only on the base and 25 only on
+the revision. All 25 lie in the box of the new cells, between (5.8, 84.8)
+and (9.8, 90.3) um, on M3 and M4: 15 end-of-line keep-outs, 4 end-of-line
+spacings, 4 corner spacings and 2 metal spacings, at new nets
+(``eco_halve_15_Y``, ``eco_halve_44_Y``, ``eco_halve_100_Y``) and at
+neighbours that the router moved (``net7830``, ``net7832``, ``net7957``,
+two bank words). The router's own count is 0, and r20's 12 such markers
+were not counted by sign-off's routing check either. The list is a report
+for review and does not stop the stage.
+
+Timing
+------
+
+scripts/stage_slack.tcl with extracted parasitics at SS on the revision's
+final database::
+
+   L0: comparisons (c+3)                           379.7 ps
+   L1: ranks and metrics (c+4)                     401.1 ps
+   L2: decision port registers (c+5)               677.1 ps
+   channel buffer to eng_rd_data registers         618.2 ps
+
+The channel read path keeps r17's and r20's 618.2 ps, against the base's
+718.4 ps and the 200 ps that the revision needs.
+
+Sign-off
+--------
+
+The revision's sign-off of r21 (``make eco-signoff`` and a ``--release`` run beside it) was running at this commit.
+
+The revision's routed picture is runs/r21_eco_routed.png (1,199 px). Its
+new cells and their nets are placed as in r20 (runs/r20_eco_cells.png).
