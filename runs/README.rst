@@ -225,13 +225,13 @@ run, give the cause and the fix.
      - 7,391 final
    * - r21, revision
      - 13
-     - ECO with the clock nets held, in progress
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - ECO with the clock nets held, ``make eco`` exit 0, SIGNOFF PASS
+     - +113.1 signed off
      - 0
-     - 0 by the router
-     - not measured yet
+     - +0.86 (func and shift, FF)
+     - 0
+     - 0 by the router and by sign-off
+     - 7,407 final
 
 r05 is ``make ci-flow`` on the RTL as it stands, at its own list size of 16:
 synthesis, placement, the floorplan check and the early sign-off run took

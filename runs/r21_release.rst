@@ -205,6 +205,15 @@ The goal on ``nets_rerouted`` in signoff/bratsk_psu_eco.toml is at most
 414: the 207 nets whose pins changed and one neighbour for each
 (doc/revision.rst).
 
+The base's own route ECO (41 repair cells, 80 changed nets) still removes
+every wire and routes the design again, 95 minutes of this run, because
+``extract_parasitics`` rewrites the routed wires of the session that runs
+it. The revision's stage routed 207 changed nets in 48 minutes, the
+DRT-1231 stop included, on the same machine. With the extraction in a
+session of its own, the same incremental route with held clock nets
+should serve the base's route ECO too. It was not tried, because the base
+stays as released.
+
 Routing check
 -------------
 
@@ -237,7 +246,48 @@ The channel read path keeps r17's and r20's 618.2 ps, against the base's
 Sign-off
 --------
 
-The revision's sign-off of r21 (``make eco-signoff`` and a ``--release`` run beside it) was running at this commit.
+``make eco-signoff NUM_CORES=7`` ran ``signoff run
+signoff/bratsk_psu_eco.toml -j 7`` and our own checks on the revision, and
+``signoff run signoff/bratsk_psu_eco.toml --release -j 6`` ran beside it
+with a folder of its own. Both ended in SIGNOFF PASS with 30 checks
+passed, ``lock``, ``frozen``, ``record`` (17 of 17 against r17's row) and
+``goals`` included. The base's ``--release`` run, on 3 threads beside the
+revision's stage, ended in SIGNOFF PASS with 29 checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - r20 (by hand)
+     - r21
+   * - nets rerouted (goal at most 414)
+     - 366
+     - 315
+   * - cells added, removed, resized, moved
+     - 152, 0, 0, 0
+     - 152, 0, 0, 0
+   * - setup slack, func SS
+     - +113.1 ps
+     - +113.1 ps
+   * - hold slack, FF (both modes)
+     - +0.62 ps
+     - +0.86 ps
+   * - hold slack, shift SS
+     - +13.9 ps
+     - +13.0 ps
+   * - IR drop, power
+     - 2.54%, 94.96 mW
+     - 2.54%, 94.96 mW
+   * - mutants caught, all and control
+     - 100% and 95%
+     - 100% and 95%
+
+Hold at FF reads the base's +0.86 ps again, where r20, whose route moved
+clock nets, read +0.62 ps. Our own checks passed 7 of 7 on the revision: SLVT 13.4% of 55,375 placed
+cells, clock tree SS 326.3 and 71.5 ps, FF 227.7 and 58.2 ps, and the scan
+shift through 8 chains, the longest 723 flops, in 1,517 shift cycles.
+``make eco-signoff`` exited 0 at 20:37.
 
 The revision's routed picture is runs/r21_eco_routed.png (1,199 px). Its
 new cells and their nets are placed as in r20 (runs/r20_eco_cells.png).
