@@ -1,6 +1,6 @@
 --- a/rtl/bratsk_psu.v
 +++ b/rtl/bratsk_psu.v
-@@ -88,6 +88,7 @@
+@@ -89,6 +89,7 @@
    wire        read_buffer;
    wire [6:0]  read_address;
    wire [63:0] read_data;
@@ -8,7 +8,7 @@
  
    channel_input #(
      .LIST_SIZE (LIST_SIZE)
-@@ -122,7 +123,8 @@
+@@ -124,7 +125,8 @@
      .read_enable         (read_enable),
      .read_buffer         (read_buffer),
      .read_address        (read_address),
@@ -18,7 +18,7 @@
    );
  
    // DECODE CORE
-@@ -186,6 +188,7 @@
+@@ -189,6 +191,7 @@
      .read_buffer        (read_buffer),
      .read_address       (read_address),
      .read_data          (read_data),
@@ -28,7 +28,7 @@
      .record_start       (record_start),
 --- a/rtl/channel_input.v
 +++ b/rtl/channel_input.v
-@@ -35,7 +35,8 @@
+@@ -36,7 +36,8 @@
    input         read_enable,
    input         read_buffer,
    input  [6:0]  read_address,
@@ -38,7 +38,7 @@
  );
  
    localparam PARSE_DESCRIPTOR = 2'd0;
-@@ -423,13 +424,20 @@
+@@ -436,13 +437,20 @@
    assign header_rnti = header_rnti_q;
  
    // READ SELECT
@@ -62,7 +62,7 @@
  
 --- a/rtl/decode_core.v
 +++ b/rtl/decode_core.v
-@@ -41,6 +41,7 @@
+@@ -42,6 +42,7 @@
    output                     read_buffer,
    output [6:0]               read_address,
    input  [63:0]              read_data,
@@ -70,7 +70,7 @@
  
    // SURVIVOR RECORD
    input                      pair_available,
-@@ -72,11 +73,19 @@
+@@ -73,11 +74,19 @@
    genvar j;
  
    // CHANNEL WORD

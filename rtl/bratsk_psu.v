@@ -82,6 +82,7 @@ module bratsk_psu #(
   wire        header_crc_ones;
   wire [15:0] header_rnti;
   wire        codeword_accept;
+  wire        first_command;
   wire        buffer_release;
   wire        release_buffer;
   wire        read_enable;
@@ -117,6 +118,7 @@ module bratsk_psu #(
     .header_crc_ones     (header_crc_ones),
     .header_rnti         (header_rnti),
     .codeword_accept     (codeword_accept),
+    .first_command       (first_command),
     .buffer_release      (buffer_release),
     .release_buffer      (release_buffer),
     .read_enable         (read_enable),
@@ -180,6 +182,7 @@ module bratsk_psu #(
     .header_crc_ones    (header_crc_ones),
     .header_rnti        (header_rnti),
     .codeword_accept    (codeword_accept),
+    .first_command      (first_command),
     .buffer_release     (buffer_release),
     .release_buffer     (release_buffer),
     .read_enable        (read_enable),

@@ -30,6 +30,7 @@ module channel_input #(
   output        header_crc_ones,
   output [15:0] header_rnti,
   input         codeword_accept,
+  input         first_command,
   input         buffer_release,
   input         release_buffer,
   input         read_enable,
@@ -138,8 +139,10 @@ module channel_input #(
   wire complete     = phase & expected_end & beat_last & info_match;
   wire body_bad     = body_done & ~complete;
 
-  // A buffer that completes at this edge is no longer free for the next descriptor.
-  wire [1:0] completing    = {complete & target, complete & ~target};
+  // Ready is decided a cycle ahead, so the target buffer counts as taken from the first
+  // half-write of a beat with dmp_tlast, one edge before full rises.
+  wire       closing       = (body_first & beat_last) | complete;
+  wire [1:0] completing    = {closing & target, closing & ~target};
   wire [1:0] free_next     = buffer_free & ~completing;
   wire       any_free_next = free_next[0] | free_next[1];
 
@@ -326,15 +329,19 @@ module channel_input #(
   end
 
   // CORE SIDE HANDOVER
+  // Busy rises only when the codeword's first command enters the engine port register. A core
+  // reset before that takes the command out of the pipeline, and the buffer must stay full so
+  // that the codeword is taken again after the hold-off.
   wire [1:0] full_seen;
   reg  [1:0] busy;
+  reg  [1:0] starting;                  // accepted, first command not yet at the port
   reg  [1:0] released;
   reg        waiting;
   reg        waiting_buffer;
   integer    k;
 
   // Of two full buffers, the one whose number is one less than the other's is older.
-  wire [1:0] takeable    = full_seen & ~busy & {2{~core_holding}};
+  wire [1:0] takeable    = full_seen & ~busy & ~starting & {2{~core_holding}};
   wire       take        = ~waiting & (takeable[0] | takeable[1]);
   wire       first_older = sequence_number[0] + 2'd1 == sequence_number[1];
   wire       take_choice = (takeable == 2'b11) ? ~first_older : takeable[1];
@@ -342,6 +349,7 @@ module channel_input #(
   always @(posedge clock) begin
     if (!reset_n) begin
       busy <= 2'b00;
+      starting <= 2'b00;
       released <= 2'b00;
       waiting <= 1'b0;
       waiting_buffer <= 1'b0;
@@ -353,7 +361,12 @@ module channel_input #(
         waiting <= 1'b0;
       end
       for (k = 0; k < 2; k = k + 1) begin
-        if (codeword_accept & (waiting_buffer == k[0])) begin
+        if (codeword_accept & (waiting_buffer == k[0]))
+          starting[k] <= 1'b1;
+        else if (first_command)
+          starting[k] <= 1'b0;
+
+        if (first_command & starting[k]) begin
           busy[k] <= 1'b1;
         end else if (released[k] & ~full_seen[k]) begin
           busy[k] <= 1'b0;
@@ -368,15 +381,15 @@ module channel_input #(
   always @(posedge clock) begin
     if (reset_n) begin
       assert (!codeword_accept | waiting);
+      assert (!first_command | (starting != 2'b00));
+      assert (!(codeword_accept & (starting != 2'b00)));
       assert (!buffer_release | busy[release_buffer]);
-      assert (!read_enable | busy[read_buffer] | (waiting & (waiting_buffer == read_buffer)));
+      assert (!read_enable | busy[read_buffer] | starting[read_buffer] | (waiting & (waiting_buffer == read_buffer)));
     end
   end
 
   // HEADER CAPTURE
-  // The holding registers are read while full is seen high. Busy rises only when
-  // the decode core accepts the codeword, so a core reset before that leaves the
-  // buffer full and it is taken again.
+  // The holding registers are read while full is seen high, before busy can rise.
   reg [3:0]  header_log2n_q;
   reg [9:0]  header_k_q;
   reg [4:0]  header_list_size_q;

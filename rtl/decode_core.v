@@ -35,6 +35,7 @@ module decode_core #(
   input                      header_crc_ones,
   input  [15:0]              header_rnti,
   output                     codeword_accept,
+  output                     first_command,
   output                     buffer_release,
   output                     release_buffer,
   output                     read_enable,
@@ -214,6 +215,9 @@ module decode_core #(
     send_codeword <= issue_codeword;
     send_late <= issue_late;
   end
+
+  // the first command of a codeword enters the engine port register at this edge
+  assign first_command = send_first;
 
   reg       port_valid;
   reg       port_writes_bank;
