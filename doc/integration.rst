@@ -515,14 +515,14 @@ Resets and crossings
 may be asserted asynchronously. Each is synchronized inside, in every domain
 that it resets, and every flip-flop resets synchronously. At power-up both
 are asserted together for at least four cycles of the slower clock. Either
-reset may also be applied alone, with the outcome that the interface
-document gives in its section Resets:
+reset may also be applied alone, for at least four cycles of its own clock,
+with the outcome that the interface document gives in its section Resets:
 
-- While ``rst_n`` is asserted no engine command is issued and
-  ``dec_tvalid`` is low. No codeword starts for 16 ``clk`` cycles after it
-  ends.
-- ``dmp_tready`` is low while ``dmp_rst_n`` is asserted and for six
-  ``dmp_clk`` cycles after.
+- From the fourth rising edge of ``clk`` after ``rst_n`` falls until it
+  rises, no command is issued and ``dec_tvalid`` is low. No codeword starts
+  for 16 ``clk`` cycles after it ends.
+- ``dmp_tready`` is low from the fourth rising edge of ``dmp_clk`` after
+  ``dmp_rst_n`` falls until at least six ``dmp_clk`` cycles after it rises.
 
 ``clk`` and ``dmp_clk`` are asynchronous, and the top must not relate them.
 Inside the block only these signals cross:

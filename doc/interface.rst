@@ -176,11 +176,14 @@ and LLRs 4 to 7 are ``a[h+4o..h+4o+3]``. This happens exactly when the
 parent is the channel (stage n) or a stage from 6 to 9. Otherwise the
 engine takes the parent from its own registers (stages 5 to 1). For N = 32
 the channel is stage 5, so stage-4 commands then have ``eng_cmd_src`` 0.
+``eng_rd_data`` of cores at or beyond the codeword's active list is
+unspecified.
 
 The result of a command in cycle c is on ``eng_res_data`` in cycle c+2 with
 ``eng_res_valid`` high. Results of commands at stages 6 to 9 are written to
-each core's own LLR bank. Leaf results go to the selection. Other results
-are not used by the block. Commands may follow each other in every cycle.
+each core's own LLR bank. Leaf results go to the selection, and the block
+ignores bits 23:6 of a leaf result. Other results are not used by the block.
+Commands may follow each other in every cycle.
 
 Leaves and decisions
 ~~~~~~~~~~~~~~~~~~~~
@@ -353,8 +356,10 @@ that follows a too-long packet's expected end is discarded with it.
 ``dmp_tready`` is low in the cycle after every accepted beat, because LLR
 and flag beats are written as two half words, so a beat takes two
 ``dmp_clk`` cycles. It is also low while no channel buffer is free, for
-every packet type, and while the demapper domain is in reset and for at
-least six ``dmp_clk`` cycles after.
+every packet type, and around a demapper reset as section Resets gives. A
+buffer is no longer free once its codeword's last beat is accepted. At a
+packet boundary ``dmp_tready`` rises within three ``dmp_clk`` cycles of a
+buffer becoming free, which is when the reader drops its ``busy``.
 
 Channel buffers
 ~~~~~~~~~~~~~~~
@@ -371,10 +376,12 @@ two-stage synchronizer:
 
 - The writer raises ``full`` when the codeword's last beat is written, and
   drops it when it sees ``busy`` rise.
-- The reader raises ``busy`` when the decode core starts the codeword.
-  Before that it may already read the buffer's header and first flag words.
-- The reader drops ``busy`` when the codeword's last channel read is done
-  and it sees ``full`` low, or at a core reset.
+- The reader raises ``busy`` when the codeword's first command enters the
+  engine port register. Before that it may already read the buffer's header
+  and its first flag and LLR words. A core reset before that leaves the
+  buffer full, and the codeword is decoded after the 16-cycle hold-off.
+- The reader drops ``busy`` once it has read the codeword's last LLR word
+  and last flag word and sees ``full`` low, or at a core reset.
 - The writer fills a buffer only while both flags are low. The reader reads
   the header and configuration only while it sees ``full`` high and before
   it raises ``busy``.
@@ -385,6 +392,10 @@ both are free. With each fill it stores a sequence number one more
 does not hold. When both are full it takes the older one, whose sequence
 number is one less than the other's. The sequence numbers are cleared with
 the full flags when both domains are reset.
+
+A codeword whose last beat is accepted while the core is idle, a survivor
+pair is free and no reset hold-off runs has its first command within 3
+``dmp_clk`` plus 8 ``clk`` cycles.
 
 Halving flag in the revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -460,14 +471,20 @@ R is 0 for CRC6 and CRC11, and also for CRC24C with ``crc_ones`` and
 term to the remainder, and the mask on the last 16 bits adds itself because
 its degree is below 24.
 
-Codewords come out in the order of their descriptors.
+Codewords come out in the order of their descriptors. With ``dec_tready``
+high, and the previous codeword's output complete at a codeword's last
+command, its last output beat comes at most 2K + 50 ``clk`` cycles after
+that command. A CRC24C codeword with ``interleave`` takes at most 378,
+because each of its two passes over the survivor record then takes up to
+164 cycles.
 
 Resets
 ------
 
 Each reset port is synchronized in its own domain, and every flip-flop
 resets synchronously. Both resets must be asserted together at power-up,
-for at least four cycles of the slower clock.
+for at least four cycles of the slower clock. Each reset alone must be held
+low for at least four cycles of its own clock.
 
 .. list-table::
    :header-rows: 1
@@ -476,9 +493,10 @@ for at least four cycles of the slower clock.
    * - reset
      - effect
    * - ``rst_n`` alone
-     - No command is issued and ``dec_tvalid`` is low while it is asserted.
-       Every codeword that has had its first command and whose output is
-       not complete is dropped (an output packet in progress ends without
+     - From the fourth rising edge of ``clk`` after ``rst_n`` falls until
+       it rises, no command is issued and ``dec_tvalid`` is low. Every
+       codeword that has had its first command and whose output is not
+       complete is dropped (an output packet in progress ends without
        ``dec_tlast``), and the busy flags are cleared. For 16 ``clk``
        cycles after the reset ends the reader keeps every busy flag low and
        ignores both full flags, so no codeword starts. This covers one
@@ -486,22 +504,25 @@ for at least four cycles of the slower clock.
        and ``full`` back, about 3 ``dmp_clk`` plus 3 ``clk`` cycles (9.6 ns,
        8.3 ``clk`` cycles). A buffer whose ``busy`` the writer saw rise is
        then free. A buffer that is still full is decoded after the 16
-       cycles, by the sequence numbers. When the ``busy`` of the codeword in
-       decode was too short for the writer to see, its buffer is still full,
-       so that codeword is decoded again from its start and comes out once.
+       cycles, by the sequence numbers. When the codeword in decode had its
+       first command too shortly before the reset for the writer to see
+       ``busy``, its buffer is still full, so that codeword is decoded again
+       from its start and comes out once.
        The first command after the reset starts a new codeword.
    * - ``dmp_rst_n`` alone
-     - ``dmp_tready`` is low while it is asserted and for six ``dmp_clk``
-       cycles after. A packet in progress is dropped, and the next beat is
+     - ``dmp_tready`` is low from the fourth rising edge of ``dmp_clk``
+       after ``dmp_rst_n`` falls until at least six ``dmp_clk`` cycles after
+       it rises. A packet in progress is dropped, and the next beat is
        taken as a descriptor. A full buffer stays full, and one that the
        core has taken is left to it. The header and configuration of a full
        or taken buffer are kept, with its sequence number. The live
        configuration returns to its reset values and the dropped count to 0.
-       After the six cycles the writer fills a buffer that is neither full
-       nor busy.
+       Then the writer fills a buffer that is neither full nor busy.
    * - both
      - Everything is reset. Both buffers are free and their sequence numbers
-       are 0.
+       are 0. The two resets act as both when they overlap at the ports for
+       at least two ``dmp_clk`` cycles. A shorter overlap may act as both or
+       as each alone.
 
 A codeword whose last beat was accepted before a demapper reset comes out
 once, with its own header. The sequence numbers keep the descriptor order

@@ -87,11 +87,10 @@ Readings of the interface
 Three points of the interface document are read as follows, and the model
 says so where it implements them.
 
-- At a parity-check leaf the parity register is left as it is. The interface
-  text XORs the bit into y0, but the encoder of TS 38.212 section 5.3.1.2
-  does not, and the two differ when two parity-check leaves share a residue
-  mod 5. Codewords 47, 48 and 49 of ``crc6pc`` are lost under the other
-  reading, so the testbench will show which one the RTL implements.
+- At a parity-check leaf the parity register is left as it is, as in the
+  encoder of TS 38.212 section 5.3.1.2. A register that also XORs the bit
+  into y0 differs when two parity-check leaves share a residue mod 5, and
+  codewords 47, 48 and 49 of ``crc6pc`` are lost under that reading.
 - Only the decision of leaf N-1 is left unsent. When frozen leaves follow the
   last information leaf, that leaf still stalls them. Codeword 76 of
   ``malformed`` has a frozen last leaf.

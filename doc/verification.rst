@@ -329,12 +329,6 @@ Where the interface document leaves room, the bench takes these readings:
   single cycle, too short for the writer to see, so it may start again
   after the reset and come out once. In test mode the reset acts two
   cycles earlier, and no run places a test-mode reset near a start.
-- The core can take the oldest waiting codeword up to two cycles before
-  its first command reaches the port. So when a core reset acts while the
-  core is idle or at most two commands from the end of its codeword, and
-  within 16 cycles of the moment the core became free to take that
-  codeword, the codeword may be lost. It is lost for good once a younger
-  codeword starts.
 - The hold-off of 16 ``clk`` cycles is counted from the first sample with
   ``rst_n`` high. The synchronizer only delays the release inside.
 - Descriptors are judged with the configuration in force along the stream,
@@ -342,9 +336,6 @@ Where the interface document leaves room, the bench takes these readings:
   configuration packets.
 - The survivor pair of a codeword is held from its first command to the
   acceptance of its last output beat.
-- A channel buffer is held from the acceptance of a codeword's last beat
-  to the codeword's last command, since the leaf flags are read from it
-  up to the end.
 - Only leaf N-1 goes without a decision. When frozen leaves follow the
   last information leaf, its decision is still due in c+6 (case
   ``malformed`` has such a codeword).
@@ -842,9 +833,6 @@ Not checked
 - The bench has no interleaver table, so interleaved CRC24C codewords are
   left out of ``final_path`` and ``final_payload`` and checked against the
   expected beats alone.
-- The busy and full flags do not reach the ports. The two windows in the
-  readings stand in for them, so a block that loses the oldest waiting
-  codeword inside such a window passes.
 - The refill hazard of R14 itself, a buffer taken again on a stale full
   flag while the writer refills it, was not reached. The copy without the
   hold-off failed only on ``reset_hold_off``, in these 40 resets and in a
