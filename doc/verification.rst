@@ -141,6 +141,12 @@ Checks
      - while fewer than two codewords wait in buffers or decode, a refused
        beat is taken within 40 ``dmp_clk`` cycles
      - R7
+   * - both buffers held
+     - ``dmp_tready`` low whenever both buffers are held; a buffer counts as
+       held from the acceptance of its codeword's last beat while the
+       codeword waits, and from its first command to its last channel LLR
+       read; check ``both_held``
+     - R7
    * - throughput
      - ``FIGURE codeword_cycles``, the largest count from one codeword's
        first command to the next one's, for back-to-back N = 1024 codewords
@@ -202,10 +208,8 @@ Runs
      - N = 1024 codewords whose selections at leaves 32k-1 move paths
      - R2
    * - ``+test=backpressure``
-     - backpressure
-     - four codewords, ``dec_tready`` low for two codeword times from the
-       first output beat; ``dmp_tready`` must hold the demapper back
-       during the stall
+     - backpressure, handover
+     - the phases ``backpressure`` and ``buffers_held``, in this order
      - R7
    * - ``+test=malformed +seed=7 +stall=20``
      - malformed
@@ -214,8 +218,8 @@ Runs
      -
    * - ``+test=resets +test_mode``
      - resets
-     - the phases ``core_reset``, ``dmp_reset``, ``reset_order`` and
-       ``core_reset_short``, in this order
+     - the phases ``core_reset``, ``dmp_reset``, ``reset_order``,
+       ``core_reset_waiting`` and ``core_reset_short``, in this order
      - R5, R13, R14
    * - ``+test=list_one``
      - lists
@@ -248,6 +252,21 @@ cycle as it does inside its run.
      - case
      - traffic
      - finding
+   * - ``backpressure``
+     - backpressure
+     - four codewords, ``dec_tready`` low for two codeword times from the
+       first output beat; ``dmp_tready`` must hold the demapper back
+       during the stall
+     - R7
+   * - ``buffers_held``
+     - handover
+     - a codeword of N = 512 decodes while one of N = 32 is streamed into
+       the other buffer without gaps. From the edge after the short
+       codeword's last beat a configuration packet is offered, and in the
+       next round a codeword descriptor. No beat may be taken before the
+       long codeword's last channel LLR read. Each packet type is played
+       with the long codeword in buffer 0 and in buffer 1
+     - R7
    * - ``core_reset``
      - resets
      - ``rst_n`` alone in mid-decode with two codewords waiting, during an
@@ -275,6 +294,16 @@ cycle as it does inside its run.
        writer fills buffer 1, and once that codeword is full with another
        waiting
      - R13
+   * - ``core_reset_waiting``
+     - handover
+     - ``rst_n`` alone while a codeword of N = 64 decodes and one of N = 32
+       waits full in the other buffer. The reset falls just after the edge
+       of cycle c-4, c-3 or c-2, where c is the last command of the N = 64
+       codeword, and lasts 6 to 20 cycles, in both buffer arrangements
+       (90 resets). The waiting codeword must come out exactly once and
+       bit-exact after the hold-off, and the N = 64 codeword must be
+       dropped
+     - R14
    * - ``core_reset_short``
      - resets
      - a 4-cycle ``rst_n`` alone while a codeword of N = 256 decodes, the
@@ -300,7 +329,9 @@ cycle as it does inside its run.
 ``core_reset_short`` comes last in its run, and ``interleaved`` after
 ``tail``, because on the earlier RTL the engine model lost track in these
 two phases and an RTL assertion then ended the simulation. The phases
-before them still report their own errors.
+before them still report their own errors. ``core_reset_waiting`` runs
+before ``core_reset_short`` for the same reason: on an RTL that loses the
+waiting codeword, ``core_reset_short`` ends on the watchdog.
 
 The reset phases send the same codewords several times, so they find the
 expected packet by tag. Every run checks the order against the ledger.
@@ -517,16 +548,37 @@ without those rules:
   "a codeword starts while no codeword waits in a buffer". The ``tail``
   phase before it passes.
 
+On the RTL of commit 3483f73, before the channel hand-over was mended,
+the hand-over checks fail:
+
+- ``both_held`` fails in every run, because that RTL raises
+  ``dmp_tready`` one cycle after a codeword's last beat while the other
+  buffer is held.
+- ``buffers_held`` fails in all four rounds ("configuration packet
+  accepted 2 dmp_clk cycles after the last beat of N=32 K=20 L=13 tag=92,
+  while both channel buffers are held", and the same for the descriptor
+  of tag 93).
+- ``core_reset_waiting`` loses the waiting codeword in 59 of the 90
+  resets: 29 of 30 falling after cycle c-3, 30 of 30 after c-2 and none
+  after c-4 ("waited full across a core reset of 6 cycles that fell after
+  cycle c-3 ... and did not come out"). A copy with only the
+  ``dmp_tready`` mend fails this phase alone, with the same 59 errors.
+
+On ``rtl/`` the waiting codeword comes out after 30 of 30 resets at each
+of the three positions, and ``buffers_held`` holds the next packet back
+for 619 to 620 ``dmp_clk`` cycles in every round.
+
 ``tail`` passes on the earlier RTL too, so its selection already took the
 final metrics after a frozen or parity-check last leaf. The phase and the
 ``final_path`` assertion were seen to fail on a broken copy (table below).
 
 In the ``core_reset_short`` phase on ``rtl/``, 32 of the 40 resets acted after the
 taken codeword's first command had been seen, and that codeword stayed
-out. Six acted before the command reached the port and two in its third
-sample. Three of those eight codewords were decoded after the reset and
-five were lost. Every third codeword came out, in order. The bench checked
-the status beat of 63 packets in that phase, 7 in ``tail`` and 3 in
+out. Six acted before the command reached the port, and each of those
+codewords was decoded after the reset and came out once. Two acted in its
+third sample, the case that the readings leave open. The codewords came
+out in order. The bench checked the status beat of 66 packets in
+that phase, 8 in ``tail`` and 4 in
 ``interleaved`` against its own final metrics. The other six codewords of
 ``interleaved`` are interleaved CRC24C and are checked against the
 expected beats only.
@@ -827,7 +879,18 @@ Not checked
 - ``eng_rd_data`` of cores beyond the active list, and on commands with
   ``eng_cmd_src`` 1.
 - When exactly ``dmp_tready`` falls for lack of a free buffer, beyond the
-  rules listed above.
+  rules listed above. ``both_held`` ends a buffer's hold at the
+  codeword's last channel LLR read, because the flag reads and the
+  handshake do not reach the ports, so a block that frees a buffer too
+  early after that read passes. A codeword whose first command is seen
+  in the third sample after a core reset is not counted as holding a
+  buffer. The ``free buffer`` check counts the codeword in decode as
+  holding its buffer to its last command.
+- That ``dmp_tready`` rises within three ``dmp_clk`` cycles of a buffer
+  becoming free, and the first-command bound after a codeword's last
+  beat.
+- The phase of ``dmp_clk`` at the resets of ``core_reset_waiting`` is
+  not set. It drifts from reset to reset.
 - ``LIST_SIZE`` other than its default. The bench's ``PATHS`` must equal it.
 - The ``halve`` flag beyond its echo in the status beat.
 - The bench has no interleaver table, so interleaved CRC24C codewords are

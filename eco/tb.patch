@@ -1,6 +1,6 @@
 --- a/tb/bratsk_psu_tb.sv
 +++ b/tb/bratsk_psu_tb.sv
-@@ -572,6 +572,50 @@
+@@ -698,6 +698,50 @@
      end
    endtask
  
@@ -51,7 +51,7 @@
    // PHASES
    // A run plays its phases one after another, each from a power-up reset and
    // with the checks of a run of its own. Any other test name is a single phase.
-@@ -588,6 +632,11 @@
+@@ -719,6 +763,11 @@
          phases.push_back("tail");
          phases.push_back("interleaved");
        end
@@ -63,7 +63,7 @@
        default: phases.push_back(test);
      endcase
    endfunction
-@@ -605,6 +654,8 @@
+@@ -738,6 +787,8 @@
        case_name = "resets";
      if (phase == "list_one")
        case_name = "lists";
@@ -72,7 +72,7 @@
      void'($value$plusargs("case=%s", case_name));
  
      // stimulus settings
-@@ -626,6 +677,8 @@
+@@ -761,6 +812,8 @@
        cycle_limit += 400000;
      if (phase == "backpressure")
        cycle_limit += 2 * codeword_time(0);
@@ -81,7 +81,7 @@
  
      if (first)
        power_up();
-@@ -639,6 +692,7 @@
+@@ -776,6 +829,7 @@
        "dmp_reset":    run_demapper_reset();
        "core_reset_short": run_core_reset_short();
        "reset_order":  run_reset_order();
@@ -89,7 +89,7 @@
        default:        run_stream();
      endcase
      wait_drained(QUIET_CYCLES);
-@@ -646,6 +700,8 @@
+@@ -783,6 +837,8 @@
      // end of phase
      engine.report();
      monitor.report();
@@ -124,7 +124,7 @@
    function automatic int leaf_kind(int packet, int leaf);
 --- a/tb/engine_model.sv
 +++ b/tb/engine_model.sv
-@@ -77,6 +77,13 @@
+@@ -76,6 +76,13 @@
    bit            reset_seen = 0;
    longint        max_codeword_cycles = -1;
  
@@ -138,7 +138,7 @@
    int            reset_age = 0;
    longint        release_cycle = -1000;
  
-@@ -310,6 +317,10 @@
+@@ -313,6 +320,10 @@
        info_bits[slot] = '0;
      end
  
@@ -149,7 +149,7 @@
      start_cycle = clk_cycle;
      previous_size = size;
      previous_complete = 0;
-@@ -397,6 +408,27 @@
+@@ -400,6 +411,27 @@
      end
    endfunction
  
@@ -177,7 +177,7 @@
    // ENGINE ARITHMETIC
    function automatic logic [24*PATHS-1:0] compute();
      logic [24*PATHS-1:0] data;
-@@ -589,6 +621,8 @@
+@@ -592,6 +624,8 @@
  
      if (!eng_cmd_src && !start)
        check_read_data();
@@ -186,7 +186,7 @@
      data = compute();
      last_leaf_kind = -1;
      if (plan_leaf[position] >= 0) begin
-@@ -701,6 +735,20 @@
+@@ -688,6 +722,20 @@
    function automatic void restart();
      noise = NOISE_SEED;
      max_codeword_cycles = -1;

@@ -372,6 +372,22 @@ def resets():
     return [codeword.packet() for codeword in codewords]
 
 
+def handover():
+    # One long codeword to hold a buffer while the short ones pass through the
+    # other, and a configuration packet of the reset values, which changes no
+    # output wherever the bench sends it
+    codewords = [
+        Codeword(512, 200, 13, CRC11, 0x91, 0.0, 1900),
+        Codeword(32, 20, 13, CRC11, 0x92, 6.0, 1910),
+        Codeword(32, 16, 4, CRC6, 0x93, 6.0, 1920, parity_count=3),
+        Codeword(64, 20, 4, CRC11, 0x94, 4.0, 1930),
+    ]
+    for codeword in codewords:
+        assert codeword.recovered(), codeword.header.describe()
+    packets = [codeword.packet() for codeword in codewords]
+    return packets[:2] + [config(1, 1)] + packets[2:]
+
+
 def failing():
     bad = Codeword(256, 128, 8, CRC11, 0xF1, -6.0, 1101)
     good = Codeword(256, 128, 8, CRC11, 0xF2, 1.0, 1102)
@@ -638,6 +654,7 @@ CASES = [
     ("malformed", malformed_case),
     ("backpressure", backpressure),
     ("resets", resets),
+    ("handover", handover),
     ("failing", failing),
     ("reset_x", reset_x),
     ("interleaved", interleaved),

@@ -307,6 +307,67 @@ module bratsk_psu_tb;
     ready_hold = 0;
   endtask
 
+  // good codeword of N = 2^log2n, after skipping that many of the same length
+  function automatic int codeword_of_size(int log2n, int skip);
+    foreach (packets[i])
+      if (packets[i].codeword && packets[i].good && packets[i].log2n == log2n) begin
+        if (skip == 0)
+          return i;
+        skip--;
+      end
+    return -1;
+  endfunction
+
+  // A codeword of N = 32 fills one buffer while a codeword of N = 512
+  // decodes from the other, far from its last channel LLR read. The next
+  // packet, a configuration packet and then a codeword descriptor, is
+  // offered from the edge after the short one's last beat and must wait
+  // until the long one frees its buffer. The long codeword is first in
+  // buffer 0, then in buffer 1 behind a short one in buffer 0.
+  task automatic run_buffers_held();
+    int long_packet;
+    int short_packet;
+    int next_packet;
+    int setting;
+    int count_before;
+    string offered;
+    by_tag = 1;
+    long_packet = codeword_of_size(9, 0);
+    short_packet = codeword_of_size(5, 0);
+    next_packet = codeword_of_size(5, 1);
+    setting = -1;
+    foreach (packets[i])
+      if (!packets[i].codeword && packets[i].good && setting < 0)
+        setting = i;
+    if (long_packet < 0 || short_packet < 0 || next_packet < 0 || setting < 0)
+      abort("the case lacks a codeword of N = 512, two of N = 32 or a configuration packet");
+
+    for (int leading = 0; leading < 2; leading++) begin
+      for (int follow = 0; follow < 2; follow++) begin
+        wait_drained(50);
+        count_before = started_count;
+        if (leading)
+          send_queue.push_back(next_packet);
+        send_queue.push_back(long_packet);
+        while (started_count < count_before + 1 + leading)
+          @(negedge clk);
+        window_packet = short_packet;
+        window_closed = 0;
+        send_queue.push_back(short_packet);
+        send_queue.push_back(follow ? next_packet : setting);
+        while (!window_closed)
+          @(negedge clk);
+        window_packet = -1;
+        offered = follow ? "codeword descriptor" : "configuration packet";
+        note($sformatf("%s offered from the edge after the last beat of tag %02x, both buffers held for %0d dmp_clk cycles",
+                       offered, packets[short_packet].tag, window_edges));
+        window_played: assert (window_offered && window_edges >= 100)
+        else error($sformatf("the %s was not offered from the edge after the last beat of tag %02x, or tag %02x ended its channel reads within 100 dmp_clk cycles",
+                             offered, packets[short_packet].tag, packets[long_packet].tag));
+      end
+    end
+  endtask
+
   // The first codeword after power-up has list size 1, the next the full list size.
   task automatic run_list_one();
     int single_path;
@@ -475,6 +536,71 @@ module bratsk_psu_tb;
     end
   endtask
 
+  // A core reset alone while a codeword of N = 64 decodes and one of N = 32
+  // waits full in the other buffer, a survivor pair free. With c the cycle
+  // in which the last command of the N = 64 codeword is due, rst_n falls
+  // just after the edge of cycle c-4, c-3 or c-2 and is held for 6 to 20
+  // cycles, so the reset acts before the waiting codeword has a command on
+  // the port. That codeword must come out once after the hold-off, and the
+  // one in decode is dropped. The sweep runs twice, with the decoding
+  // codeword in buffer 0 and then in buffer 1.
+  task automatic run_core_reset_waiting();
+    int ahead;
+    int behind;
+    int leading_packet;
+    int ahead_serial;
+    int behind_serial;
+    int count_before;
+    int kept [3] = '{0, 0, 0};
+    longint due;
+    longint deadline;
+    by_tag = 1;
+    ahead = codeword_of_size(6, 0);
+    behind = codeword_of_size(5, 0);
+    leading_packet = codeword_of_size(5, 1);
+    if (ahead < 0 || behind < 0 || leading_packet < 0)
+      abort("the case lacks a codeword of N = 64 or two of N = 32");
+    for (int leading = 0; leading < 2; leading++) begin
+      for (int offset = -4; offset <= -2; offset++) begin
+        for (int cycles = 6; cycles <= 20; cycles++) begin
+          wait_drained(50);
+          count_before = started_count;
+          if (leading)
+            send_queue.push_back(leading_packet);
+          send_queue.push_back(ahead);
+          send_queue.push_back(behind);
+          while (started_count < count_before + 1 + leading)
+            @(negedge clk);
+          while (waiting.size() == 0)
+            @(negedge clk);
+          ahead_serial = in_core[in_core.size() - 1];
+          behind_serial = waiting[0];
+          @(posedge clk);
+          due = engine.last_command_due();
+          core_reset_at(due + offset, cycles);
+
+          ahead_dropped: assert (ledger[ahead_serial].state == DROPPED && still_due(behind_serial)
+                                 && started_count == count_before + 1 + leading)
+          else error($sformatf("core reset after cycle c-%0d, c the last command of %s, did not act between the two codewords",
+                               -offset, describe(ahead)));
+          deadline = clk_cycle + 16 + 4 * codeword_time(behind);
+          while (still_due(behind_serial) && clk_cycle < deadline)
+            @(negedge clk);
+          if (!still_due(behind_serial))
+            kept[offset + 4]++;
+          waiting_kept: assert (!still_due(behind_serial))
+          else begin
+            error($sformatf("%s waited full across a core reset of %0d cycles that fell after cycle c-%0d, c the last command of %s, and did not come out",
+                            describe(behind), cycles, -offset, describe(ahead)));
+            write_off(behind_serial);
+          end
+        end
+      end
+    end
+    note($sformatf("waiting codeword out after %0d, %0d and %0d of 30 core resets falling after cycles c-4, c-3 and c-2",
+                   kept[0], kept[1], kept[2]));
+  endtask
+
   // Buffer order across resets of one domain.
   task automatic run_reset_order();
     int long_packets [$];
@@ -582,7 +708,12 @@ module bratsk_psu_tb;
         phases.push_back("core_reset");
         phases.push_back("dmp_reset");
         phases.push_back("reset_order");
+        phases.push_back("core_reset_waiting");
         phases.push_back("core_reset_short");
+      end
+      "backpressure": begin
+        phases.push_back("backpressure");
+        phases.push_back("buffers_held");
       end
       "final_path": begin
         phases.push_back("tail");
@@ -601,6 +732,8 @@ module bratsk_psu_tb;
     if (!first)
       clear_phase();
     case_name = phase;
+    if (phase == "buffers_held" || phase == "core_reset_waiting")
+      case_name = "handover";
     if (reset_phase(phase))
       case_name = "resets";
     if (phase == "list_one")
@@ -622,6 +755,8 @@ module bratsk_psu_tb;
     $display("NOTE  test %s on case %s: %0d packets, %0d codewords, %0d output packets", phase, case_name,
              packets.size(), codewords_in_case(), outputs.size());
     cycle_limit = clk_cycle + cycles_allowed();
+    if (phase == "core_reset_waiting")
+      cycle_limit += 100000;
     if (reset_phase(phase))
       cycle_limit += 400000;
     if (phase == "backpressure")
@@ -634,8 +769,10 @@ module bratsk_psu_tb;
 
     case (phase)
       "backpressure": run_backpressure();
+      "buffers_held": run_buffers_held();
       "list_one":     run_list_one();
       "core_reset":   run_core_reset();
+      "core_reset_waiting": run_core_reset_waiting();
       "dmp_reset":    run_demapper_reset();
       "core_reset_short": run_core_reset_short();
       "reset_order":  run_reset_order();

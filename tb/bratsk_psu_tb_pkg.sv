@@ -249,7 +249,7 @@ package bratsk_psu_tb_pkg;
   // Every accepted codeword gets a serial number. The order queue holds the
   // serials in descriptor order until they come out or are known to be lost.
   localparam int MUST = 0;
-  localparam int MAY = 1;                // may be lost: the core may have taken it unseen
+  localparam int MAY = 1;                // may be lost: the writer may have seen its busy flag
   localparam int DROPPED = 2;            // taken by the core before a core reset
   localparam int LOST = 3;               // a may-be-lost codeword that a younger one passed
 
@@ -274,7 +274,6 @@ package bratsk_psu_tb_pkg;
   int      started_count = 0;
   int      finished_count = 0;
   logic [47:0] live_config = CONFIG_RESET;
-  longint  last_output_cycle = 0;
 
   function automatic int packet_of(int serial);
     return ledger[serial].packet;
@@ -312,20 +311,14 @@ package bratsk_psu_tb_pkg;
     return total;
   endfunction
 
-  // A core reset drops every codeword that has had its first command. The
-  // oldest waiting one may have been taken in the cycles before its first
-  // command reaches the port, so it may be lost as well. A codeword whose
-  // first command is seen in the last sample before the reset acts can have
-  // had its busy flag for a single cycle, too short for the writer to see,
-  // so it may start again and come out once.
-  function automatic void core_reset_drops(bit head_may);
+  // A core reset drops every codeword that has had its first command, and
+  // every waiting one stays due. A codeword whose first command is seen in
+  // the last sample before the reset acts can have had its busy flag for a
+  // single cycle, too short for the writer to see, so it may start again and
+  // come out once.
+  function automatic void core_reset_drops();
     string tags;
     int serial;
-    if (head_may && waiting.size() > 0 && ledger[waiting[0]].state == MUST) begin
-      ledger[waiting[0]].state = MAY;
-      note($sformatf("codeword %02x waits at the core reset and may have been taken",
-                     packets[ledger[waiting[0]].packet].tag));
-    end
     tags = "";
     while (in_core.size() > 0) begin
       serial = in_core.pop_back();
@@ -386,8 +379,25 @@ package bratsk_psu_tb_pkg;
     end
     order = kept;
     forget(serial);
-    last_output_cycle = clk_cycle;
     return serial;
+  endfunction
+
+  function automatic bit still_due(int serial);
+    foreach (order[i])
+      if (order[i] == serial)
+        return ledger[serial].state == MUST;
+    return 0;
+  endfunction
+
+  // A due codeword that a failed check has written off, so that the phase goes on
+  function automatic void write_off(int serial);
+    int kept [$];
+    ledger[serial].state = LOST;
+    foreach (order[i])
+      if (order[i] != serial)
+        kept.push_back(order[i]);
+    order = kept;
+    forget(serial);
   endfunction
 
   // remove a codeword from the waiting and in-core lists
@@ -423,7 +433,18 @@ package bratsk_psu_tb_pkg;
   int  codeword_leaf = -1;               // leaf reached in the codeword in decode
   bit  decoding = 0;                     // a codeword holds its channel buffer in the core
   int  codeword_packet = -1;
+  bit  channel_reading = 0;              // the codeword in decode has channel LLR reads to come
   bit  dmp_stall_seen = 0;               // a long run of dmp_tvalid high with dmp_tready low
+
+  // A buffer is no longer free once its codeword's last beat is accepted. It
+  // stays held while the codeword waits, and from its first command at least
+  // until its last channel LLR read. The window after the last beat of the
+  // watched codeword runs while the codeword in decode still reads.
+  int  window_packet = -1;
+  bit  window_open = 0;
+  bit  window_closed = 0;
+  int  window_edges = 0;                 // dmp_clk edges in the window
+  bit  window_offered = 0;               // the next packet offered at the first edge
 
   // Seeded xorshift, kept apart from $urandom so that runs repeat.
   localparam int unsigned PRNG_SEED = 32'h1234_5678;
@@ -454,7 +475,6 @@ package bratsk_psu_tb_pkg;
     started_count = 0;
     finished_count = 0;
     live_config = CONFIG_RESET;
-    last_output_cycle = 0;
 
     by_tag = 0;
     send_queue.delete();
@@ -465,7 +485,11 @@ package bratsk_psu_tb_pkg;
     codeword_leaf = -1;
     decoding = 0;
     codeword_packet = -1;
+    channel_reading = 0;
     dmp_stall_seen = 0;
+    window_packet = -1;
+    window_open = 0;
+    window_closed = 0;
   endfunction
 
 endpackage

@@ -20,6 +20,7 @@ module demapper_driver (
   longint last_data_edge = -10;
   int     refused = 0;
   int     starved = 0;                   // beat refused while a buffer is free
+  bit     window_opens = 0;
 
   initial begin
     dmp_tdata = '0;
@@ -54,6 +55,18 @@ module demapper_driver (
     end
   endfunction
 
+  function automatic int buffers_held();
+    return waiting_must() + (channel_reading ? 1 : 0);
+  endfunction
+
+  function automatic string offered_text();
+    int packet;
+    packet = send_queue[0];
+    if (!packets[packet].codeword)
+      return "configuration packet";
+    return $sformatf("descriptor of %s", describe(packet));
+  endfunction
+
   function automatic void present();
     int packet;
     logic [51:0] word;
@@ -81,6 +94,11 @@ module demapper_driver (
     target_last_edge = 0;
     target_penultimate_edge = 0;
 
+    // The ledger holds the transfers up to the previous edge.
+    both_held: assert (!(checks_on && buffers_held() >= 2 && dmp_tready))
+    else error($sformatf("dmp_tready high while both channel buffers are held (%0d codewords wait, %0d in decode before its last channel LLR read)",
+                         waiting_must(), channel_reading));
+
     if (!dmp_rst_n) begin
       reset_age++;
       release_age = 0;
@@ -104,13 +122,33 @@ module demapper_driver (
       present();
     end
 
+    // From the edge after the watched codeword's last beat, while the codeword in decode still reads.
+    if (window_open && channel_reading) begin
+      window_edges++;
+      if (window_edges == 1)
+        window_offered = dmp_tvalid;
+      held_refused: assert (!(dmp_tvalid && dmp_tready))
+      else error($sformatf("%s accepted %0d dmp_clk cycles after the last beat of %s, while both channel buffers are held",
+                           offered_text(), window_edges, describe(window_packet)));
+    end else if (window_open) begin
+      window_open = 0;
+      window_closed = 1;
+    end
+
     // Both sides are steady until the coming edge, so the transfer is known now.
     if (dmp_tvalid && dmp_tready) begin
       if (send_queue[0] == target_packet) begin
         target_last_edge = beat == packets[target_packet].beats - 1;
         target_penultimate_edge = beat == packets[target_packet].beats - 2;
       end
+      window_opens = send_queue[0] == window_packet && beat == packets[window_packet].beats - 1;
       accepted();
+      if (window_opens) begin
+        window_open = 1;
+        window_closed = 0;
+        window_edges = 0;
+        window_offered = 0;
+      end
     end
 
     if (dmp_tvalid && !dmp_tready) begin

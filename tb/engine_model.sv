@@ -20,8 +20,6 @@ module engine_model (
   localparam int MAX_COMMANDS = 4096;
   localparam int CYCLE_LIMIT = 6200;
   localparam int HOLD_OFF = 16;          // cycles without a start after a core reset ends
-  localparam int PORT_LAG = 2;           // commands that can be in flight when the core takes a buffer
-  localparam int START_WINDOW = 16;
   localparam int unsigned NOISE_SEED = 32'h9e37_79b9;
 
   // CORES
@@ -46,6 +44,7 @@ module engine_model (
   int            plan_leaf [MAX_COMMANDS];
   int            plan_size = 0;
   int            position = 0;
+  int            last_channel_read = 0;
 
   bit            in_codeword = 0;
   bit            lost = 0;
@@ -298,8 +297,12 @@ module engine_model (
     list_size = packets[packet].list_size;
     plan_codeword();
     position = 0;
+    for (int index = 0; index < plan_size; index++)
+      if (int'(plan_stage[index]) == log2n - 1)
+        last_channel_read = index;
     in_codeword = 1;
     decoding = 1;
+    channel_reading = 1;
     last_leaf_kind = -1;
 
     active = 1;
@@ -597,6 +600,8 @@ module engine_model (
     end
 
     last_command_cycle = clk_cycle;
+    if (position == last_channel_read)
+      channel_reading = 0;
     position++;
     if (position == plan_size) begin
       settle_codeword();
@@ -640,9 +645,10 @@ module engine_model (
     // The codeword in decode is gone once the core reset has acted.
     if (reset_age == LATENCY + 1) begin
       if (checks_on)
-        core_reset_drops(head_may_be_taken());
+        core_reset_drops();
       in_codeword = 0;
       decoding = 0;
+      channel_reading = 0;
       previous_complete = 0;
     end
 
@@ -661,25 +667,6 @@ module engine_model (
       end
     end
   end
-
-  // The core may take the oldest waiting codeword up to PORT_LAG cycles
-  // before its first command is seen, so at a core reset in that window the
-  // codeword may be lost.
-  function automatic bit head_may_be_taken();
-    longint free_cycle;
-    if (waiting.size() == 0)
-      return 0;
-    if (in_codeword)
-      return plan_size - position <= PORT_LAG;
-    free_cycle = last_command_cycle;
-    if (waiting_cycle[0] > free_cycle)
-      free_cycle = waiting_cycle[0];
-    if (last_output_cycle > free_cycle)
-      free_cycle = last_output_cycle;
-    if (release_cycle + HOLD_OFF > free_cycle)
-      free_cycle = release_cycle + HOLD_OFF;
-    return clk_cycle - LATENCY - free_cycle <= START_WINDOW;
-  endfunction
 
   // sample at which the last command of the codeword in decode is due
   function automatic longint last_command_due();
