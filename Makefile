@@ -340,10 +340,11 @@ function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants
 
 reset-check:
-	scripts/reset_check.sh
+	scripts/reset_check.sh rtl
 
 # Continuous integration: the model, sign-off's function checks, the reset
-# check and the flow through placement with the early sign-off.
+# check and the flow through placement with the early sign-off for the base,
+# then the revision's patches, function checks, reset check and early sign-off.
 ci:
 	scripts/ci.sh
 

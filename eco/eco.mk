@@ -2,19 +2,23 @@
 ECO_BUILD := build/eco
 ECO_PATCH := patch --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -p1 -d $(ECO_BUILD)
 
-.PHONY: eco-rtl eco-function eco-synth eco
+.PHONY: eco-rtl eco-function eco-reset-check eco-synth eco-early eco
 
 # The copies are made afresh from rtl/ and tb/ every time. A patch that does
-# not apply exactly, without fuzz, stops the rule.
+# not apply exactly, without fuzz, stops the rule and removes both copies, so
+# that no later check reads a copy that is patched in part.
 eco-rtl:
 	rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb
 	mkdir -p $(ECO_BUILD)
 	cp -r rtl tb $(ECO_BUILD)/
-	$(ECO_PATCH) -i $(CURDIR)/eco/rtl.patch
-	$(ECO_PATCH) -i $(CURDIR)/eco/tb.patch
+	$(ECO_PATCH) -i $(CURDIR)/eco/rtl.patch && $(ECO_PATCH) -i $(CURDIR)/eco/tb.patch || \
+	  { rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb; exit 1; }
 
 eco-function: eco-rtl
 	signoff run signoff/bratsk_psu_eco.toml --only lock,design,bench,coverage,mutants $(if $(NUM_CORES),-j $(NUM_CORES))
+
+eco-reset-check: eco-rtl
+	scripts/reset_check.sh $(ECO_BUILD)/rtl
 
 # SYNTHESIS
 # The patched RTL is synthesized by ORFS with the base's settings, in a work
@@ -43,6 +47,12 @@ $(ECO_RESULTS)/1_2_yosys.v: $(DESIGN_FILES) eco/rtl.patch eco/design.json flow/c
 	@test -f $@
 
 eco-synth: $(ECO_RESULTS)/1_2_yosys.v
+
+# CI has no placed database of the revision, which is an ECO on the routed
+# base, so its early run reads the synthesized netlist, where no tap is
+# judged. The whole run judges the taps of the routed revision.
+eco-early: $(ECO_RESULTS)/1_2_yosys.v
+	signoff run signoff/bratsk_psu_eco.toml --early $< -j $(NUM_CORES)
 
 # PATCH
 # The halving lanes, cut out of the patched RTL and mapped alone, and the
@@ -160,11 +170,12 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 # SIGN-OFF
 # The revision's sign-off run and our own checks on its final database, where
-# the scan shift simulation reads the revision's own chain report. The
-# revision starts from the base's floorplan, so its starting utilization is
-# the base's.
+# the scan shift simulation reads the revision's own chain report and the
+# reset check its freshly patched RTL. The revision starts from the base's
+# floorplan, so its starting utilization is the base's.
 .PHONY: eco-signoff
 
 eco-signoff: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory eco-rtl
 	signoff run signoff/bratsk_psu_eco.toml -j $(NUM_CORES)
-	START_INPUT=$(RESULTS)/2_1_scan.odb scripts/own_checks.sh $(ECO_BUILD)
+	START_INPUT=$(RESULTS)/2_1_scan.odb scripts/own_checks.sh $(ECO_BUILD) $(ECO_BUILD)/rtl

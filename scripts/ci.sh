@@ -21,10 +21,19 @@ step() {
   fi
 }
 
+# BASE
 step model python3 model/test_model.py
-step function signoff run signoff/bratsk_psu.toml --only lock,design,bench,coverage,mutants
-step reset scripts/reset_check.sh
+step function signoff run signoff/bratsk_psu.toml --only lock,design,bench,coverage,mutants -j "${NUM_CORES:-8}"
+step reset scripts/reset_check.sh rtl
 step flow make ci-flow NUM_CORES="${NUM_CORES:-8}"
+
+# REVISION
+# Each step makes its own patched copy, so a patch that stops applying fails
+# every one of them, and eco-patch names the cause.
+step eco-patch make --no-print-directory eco-rtl
+step eco-function make --no-print-directory eco-function NUM_CORES="${NUM_CORES:-8}"
+step eco-reset make --no-print-directory eco-reset-check
+step eco-early make --no-print-directory eco-early NUM_CORES="${NUM_CORES:-8}"
 
 [ -n "$failures" ] && echo "failed steps:$failures"
 echo "$passed passed, $failed failed"

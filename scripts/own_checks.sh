@@ -2,6 +2,15 @@
 set -u
 cd "$(dirname "$0")/.."
 flow_dir="${1:-${FLOW_DIR:-build/flow}}"
+rtl_dir="${2:-rtl}"
+
+# A revision's build folder holds its patched RTL, which the reset check
+# must read in place of rtl/, so that folder has to be named.
+if [ $# -lt 2 ] && [ -d "$flow_dir/rtl" ]; then
+  echo "own checks: $flow_dir holds its own RTL, name it (scripts/own_checks.sh $flow_dir $flow_dir/rtl)"
+  exit 1
+fi
+
 input="${CHECK_INPUT:-$flow_dir/results/6_final.odb}"
 out="build/own_checks/$(basename "$flow_dir")"
 mkdir -p "$out"
@@ -54,10 +63,10 @@ check() {
   printf "%-16s %-4s  %s\n" "$name" "$result" "$figure"
 }
 
-echo "own checks of $input"
+echo "own checks of $input and of the RTL in $rtl_dir"
 
 # RTL
-check "reset" 900 "RESET CHECK" "RESET CHECK" scripts/reset_check.sh
+check "reset" 900 "RESET CHECK" "RESET CHECK" scripts/reset_check.sh "$rtl_dir"
 
 # FINAL DATABASE
 check "SLVT share" 300 "CELL SHARE" "placed cells" \
