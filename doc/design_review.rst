@@ -84,7 +84,9 @@ runs of the testbench are listed in the verification document
      - A pair is released only when its last output beat is accepted; the
        sequencer waits for a free pair.
      - Run ``backpressure``: each codeword once, in order, bit-exact, and
-       ``dmp_tready`` drops during the stall.
+       ``dmp_tready`` drops during the stall. Phase buffers_held and check
+       both_held: ``dmp_tready`` stays low while both channel buffers are
+       held.
    * - R8
      - medium
      - A clock gate whose enable resets to off passes no edge during
@@ -169,8 +171,12 @@ runs of the testbench are listed in the verification document
        ``busy`` rise and fall, refills it.
      - The writer drops ``full`` when it sees ``busy`` rise. After a core
        reset the reader keeps ``busy`` low and ignores both full flags for
-       16 ``clk`` cycles, against a round trip of about 8.3 cycles.
-     - Phase core_reset_short of run ``+test=resets``.
+       16 ``clk`` cycles, against a round trip of about 8.3 cycles. The
+       reader raises ``busy`` only when the codeword's first command enters
+       the engine port register, so a reset that takes the command out of
+       the pipeline leaves the buffer full.
+     - Phases core_reset_waiting and core_reset_short of run
+       ``+test=resets``.
    * - R15
      - medium
      - The next codeword's first command follows leaf N-1 by one cycle.

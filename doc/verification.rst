@@ -623,19 +623,20 @@ run the same way after ``make eco-rtl``, and its draw is the same:
      - 19 of 20
    * - lines and branches covered
      - 90% and 90%
-     - 100% of 1,082 and 100% of 596
-     - 100% of 1,084 and 100% of 598
+     - 100% of 1,089 and 100% of 599
+     - 100% of 1,091 and 100% of 601
    * - RTL simulation of the twelve runs
      - 40 s
-     - 10.9 s
-     - 13.8 s
+     - 11.6 s
+     - 10.4 s
    * - ``codeword_cycles`` (``workload``)
      - 6,200
      - 6,163
      - 6,163
 
-The simulation time follows the load of the machine, and the base took 9.7
-s in the run before the check. The mutant tool reads the RTL with Yosys
+These figures are from commit 16385b5, the base's with ``-j 2`` beside a
+layout run and the revision's with ``make eco-function NUM_CORES=2``. The
+simulation time follows the load of the machine. The mutant tool reads the RTL with Yosys
 and simulates the macro models of macros/ as they are, without mutants. An
 earlier draw, with sixteen runs and the vectors from before codewords 64,
 8a and e8, caught 26 of 30. A draw before that had failed every run on the
