@@ -52,15 +52,15 @@ repair_timing -hold -hold_margin 2 -verbose
 
 # Hold buffers at the bank write pins can find no free site near their pins
 # with every other cell locked (14 of 96 in run r22). Every wire is routed
-# again below, so the placed cells are then freed and the legalizer may move
-# them as well.
+# again below, so the placed cells are then freed, and the legalizer searches
+# as wide as after the tree, because the port strip is as crowded.
 set placed [expr {![catch {detailed_placement} message]}]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 if {!$placed} {
   puts "route eco: $message, legalized again with the placed cells free"
-  detailed_placement
+  detailed_placement -max_displacement {2000 300}
 }
 set violations [check_placement -verbose]
 if {$violations > 0} {
