@@ -48,6 +48,83 @@ global_route -start_incremental
 # 21 pins at SS and 43 at FF were over the limit after it (run r13).
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 15 -cap_margin 15 -verbose
+
+# repair_design judges a net by the slew at its driver, while sign-off judges
+# every pin on the extracted wires. In run r23 two nets kept pins over the
+# limit that way: net10104, a BUFx5 whose 33 loads lie in two groups 50 um
+# apart, read 301 ps at its far group before the second route and 335 ps in
+# sign-off after it, and _03658_, a scan flop's QN with 23 fF of wire, read
+# 322 ps at the flop and 330 ps at its far load before and 320 and 328 ps
+# after. Each net that still has a pin over the limit less the same 15% gets
+# a buffer beside its driver, which takes over the pins over that limit, or
+# every load where the driver pin itself is over it.
+set slew_limit 320.0
+set slew_buffer_master BUFx6f_ASAP7_75t_L
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  with_output_to_variable report {
+    report_check_types -max_slew -violators
+  }
+  set names {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend names $name
+    } elseif {[string match "*VIOLATED*" $line]} {
+      error "route eco: unread line of the slew report: $line"
+    }
+  }
+  return [lsort -unique $names]
+}
+set over [dict create]
+foreach name [slew_violators [expr {0.85 * $slew_limit}]] {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL" || [string first / $name] < 0} {
+    error "route eco: slew over the margined limit at $name, which is no cell pin"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend over [[$iterm getNet] getName] $iterm
+}
+set slew_buffers 0
+dict for {net_name iterms} $over {
+  set net [$block findNet $net_name]
+  if {[$net getSigType] eq "CLOCK"} {
+    error "route eco: slew over the margined limit on clock net $net_name"
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "route eco: slew over the margined limit on $net_name, which no cell drives"
+  }
+  if {[lsearch $iterms $driver] < 0} {
+    set kept {}
+    foreach iterm $loads {
+      if {[lsearch $iterms $iterm] >= 0} {
+        lappend kept $iterm
+      }
+    }
+    set loads $kept
+  }
+  set load_pins [lmap iterm $loads {
+    sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }]
+  set units [$block getDbUnitsPerMicron]
+  lassign [[$driver getInst] getLocation] x y
+  insert_buffer -buffer_cell [lindex [get_lib_cells $slew_buffer_master] 0] -load_pins $load_pins \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name slew_buffer_$slew_buffers -net_name slew_buffer_net_$slew_buffers
+  puts "route eco: slew buffer $slew_buffers on $net_name takes [llength $load_pins] of its loads"
+  incr slew_buffers
+}
+set_max_transition $slew_limit [current_design]
+puts "route eco: $slew_buffers slew buffers"
+
 repair_timing -hold -hold_margin 2 -verbose
 
 # Hold buffers at the bank write pins can find no free site near their pins
