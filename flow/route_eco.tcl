@@ -125,7 +125,10 @@ dict for {net_name iterms} $over {
 set_max_transition $slew_limit [current_design]
 puts "route eco: $slew_buffers slew buffers"
 
-repair_timing -hold -hold_margin 2 -verbose
+# Hold is repaired to a margin of 5 ps, since every wire is routed again below:
+# with 2 ps, run r23's second route left the memory write data from the
+# engine port register result_data[28] at -0.2 ps.
+repair_timing -hold -hold_margin 5 -verbose
 
 # Hold buffers at the bank write pins can find no free site near their pins
 # with every other cell locked (14 of 96 in run r22). Every wire is routed
