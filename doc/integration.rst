@@ -9,8 +9,8 @@ supply, clock, constrain and test the two copies. Port behaviour is in
 specification".
 
 Unless another run is named, the figures below come from ``make views`` on
-the final database of run r16, the base that ``make signoff`` built from a
-clean checkout and that sign-off passed. Its parasitics are extracted. The
+the final database of run r23, the base of release 1.2 that ``make gds``
+built from a fresh clone and that sign-off passed. Its parasitics are extracted. The
 memories have a typical view only, so every timing figure here is an
 estimate.
 
@@ -59,7 +59,7 @@ The handed-over SDC files are written by ``write_sdc`` from the committed
 constraints of each mode, so they need nothing outside the views. The
 reason for every exception stands in the committed constraints. Read back
 on the trial database of run r13 at SS, both gave the same worst setup and
-hold slack as the committed files. That comparison was not repeated on r16.
+hold slack as the committed files. That comparison was not repeated on r16 or r23.
 
 Which revision to build
 -----------------------
@@ -74,10 +74,10 @@ We deliver two revisions with the same outline, pins, macros and clock tree:
 
 The chip builds the base until the LLR scaling of the next demapper is
 approved, and the revision after that. The abstract and the pin map hold for
-both (the two LEF files of r16 and r17 are identical). The netlist, parasitics, timing models and GDS belong to one revision
+both (the two LEF files of r23 are identical). The netlist, parasitics, timing models and GDS belong to one revision
 and must not be mixed. ``make views VIEW_SOURCE=build/eco/results`` writes
 the revision's views beside its results. Both sets were built from the
-final databases of runs r16 (base) and r17 (revision).
+final databases of run r23, base and revision.
 
 The revision's timing differs little from the base's. From its views'
 reports, in ps:
@@ -93,35 +93,35 @@ reports, in ps:
      - clk registers, min, mean and max insertion
    * - func
      - SS
-     - +115.1
-     - +23.4
-     - 254.9, 297.1, 326.3
+     - +88.3
+     - +31.5
+     - 245.0, 293.9, 335.6
    * - func
      - FF
-     - +339.8
-     - +1.7
-     - 169.6, 202.4, 227.7
+     - +347.1
+     - +4.9
+     - 160.7, 198.5, 239.8
    * - shift
      - SS
-     - +4813.6
-     - +17.0
+     - +4773.9
+     - +10.4
      -
    * - shift
      - FF
-     - +4883.5
-     - +3.8
-     - 
+     - +4849.7
+     - +8.0
+     -
 
-The revision's route moved every wire, the clock nets' too, so its clock
-insertion differs from the base's by up to 2.8 ps (the ``dmp_clk``
-memories at SS). Its budget references are 277.2 ps for ``clk`` and
-287.8 ps for ``dmp_clk`` at SS, and 189.3 ps and 169.7 ps at FF. A top that
-switches revisions must balance its tree against the revision's figures.
+The revision's route moved only the changed nets and their neighbours, no
+clock net but the flag flop's leaf, so its ``clk`` insertion equals the
+base's. Its ``dmp_clk`` insertion is up to 1.1 ps later (the memories at
+SS), and its budget references are 274.2 ps for ``clk`` and 291.8 ps for
+``dmp_clk`` at SS, and 185.7 ps and 174.4 ps at FF.
 
 Placement
 ---------
 
-The die is 182.952 x 141.480 um and the core is
+The die is 183.222 x 141.480 um and the core is
 inset by 2.16 um on each side. The engine pins lie along the north edge
 over the bank field, grouped by core in core order from west to east. The demapper stream enters on the west edge, the
 decoded bits leave on the east edge, and the clock, resets and scan ports
@@ -132,18 +132,18 @@ the pitch of every pin layer, with the platform's track offsets at the top.
 A mirror keeps them on track only when the die spans a whole number of
 pitches between a layer's track offset and the same offset from the far
 edge. ``flow/abstract.tcl`` checks this on the final database and writes
-the mirrors that pass as the LEF's ``SYMMETRY``. On r16 the
-pins use M4 and M5 only, every orientation passes, and the origin must lie
-on a multiple of 0.048 um in x and y. The pin placement may also use M7 on
-the north and south edges. A 182.952 um die does not keep M7 pins on track
-under a mirror about the y axis, so such a database drops ``MY`` and
-``R180`` from the symmetry.
+the mirrors that pass as the LEF's ``SYMMETRY``. On r23 the pins use M4
+and M5 only, and the origin must lie on a multiple of 0.048 um in x and y.
+The die of r23 is 0.270 um wider than release 1.1's 182.952 um, because
+the core is sized to the starting utilization of the mended RTL, and
+183.222 um is not a whole number of M5 pitches from track offset to track
+offset. A mirror about the y axis therefore puts the north and south pins
+off the top's M5 tracks, and the LEF gives ``SYMMETRY X`` only: ``R0`` and
+``MX`` pass, ``MY`` and ``R180`` do not.
 
-- ``R0`` and ``MY`` keep the engine edge north. Under ``MY`` the cores run
-  from east to west, so the engine of that copy must be mirrored as well,
-  the demapper stream enters on the east edge and the clock at the
-  southeast corner.
-- ``MX`` and ``R180`` put the engine edge south.
+- ``R0`` keeps the engine edge north. Both copies, each beside its own
+  engine on the north edge, are placed in ``R0``.
+- ``MX`` puts the engine edge south.
 - The block is never turned by 90 degrees, because its pins would then
   leave the direction of their layers.
 
@@ -165,7 +165,7 @@ Pin map
 -------
 
 The tables of pins, tracks and supply straps in these notes are generated
-from the final database of r16 by ``make pin-map`` (scripts/pin_map.tcl), which
+from the final database of r23 by ``make pin-map`` (scripts/pin_map.tcl), which
 writes them to reports/views/pin_map.rst. Positions run along the edge in
 the block's own coordinates, west to east on the north and south edges and
 south to north on the west and east edges.
@@ -181,8 +181,8 @@ south to north on the west and east edges.
      - pins
      - ports
    * - north
-     - 4.620
-     - 11.916
+     - 4.716
+     - 12.012
      - M5
      - 77
      - core 0: ``eng_rd_data[47:0]``, ``eng_res_data[23:0]``, ``eng_dec_parent[3:0]``, ``eng_dec_bit[0]``
@@ -193,74 +193,74 @@ south to north on the west and east edges.
      - 77
      - core 1: ``eng_rd_data[95:48]``, ``eng_res_data[47:24]``, ``eng_dec_parent[7:4]``, ``eng_dec_bit[1]``
    * - north
-     - 20.652
-     - 27.948
+     - 20.748
+     - 28.044
      - M5
      - 77
      - core 2: ``eng_rd_data[143:96]``, ``eng_res_data[71:48]``, ``eng_dec_parent[11:8]``, ``eng_dec_bit[2]``
    * - north
-     - 28.620
-     - 35.916
+     - 28.716
+     - 36.012
      - M5
      - 77
      - core 3: ``eng_rd_data[191:144]``, ``eng_res_data[95:72]``, ``eng_dec_parent[15:12]``, ``eng_dec_bit[3]``
    * - north
-     - 36.684
-     - 43.980
+     - 36.780
+     - 44.076
      - M5
      - 77
      - core 4: ``eng_rd_data[239:192]``, ``eng_res_data[119:96]``, ``eng_dec_parent[19:16]``, ``eng_dec_bit[4]``
    * - north
-     - 44.652
-     - 51.948
+     - 44.748
+     - 52.044
      - M5
      - 77
      - core 5: ``eng_rd_data[287:240]``, ``eng_res_data[143:120]``, ``eng_dec_parent[23:20]``, ``eng_dec_bit[5]``
    * - north
-     - 52.236
-     - 53.772
+     - 52.332
+     - 53.868
      - M5
      - 17
      - ``eng_cmd_valid``, ``eng_cmd_op[1:0]``, ``eng_cmd_src``, ``eng_cmd_stage[3:0]``, ``eng_cmd_offset[6:0]``, ``eng_res_valid``, ``eng_dec_valid``
    * - north
-     - 54.444
-     - 61.740
+     - 54.636
+     - 61.932
      - M5
      - 77
      - core 6: ``eng_rd_data[335:288]``, ``eng_res_data[167:144]``, ``eng_dec_parent[27:24]``, ``eng_dec_bit[6]``
    * - north
-     - 62.412
-     - 69.708
+     - 62.604
+     - 69.900
      - M5
      - 77
      - core 7: ``eng_rd_data[383:336]``, ``eng_res_data[191:168]``, ``eng_dec_parent[31:28]``, ``eng_dec_bit[7]``
    * - north
-     - 70.476
-     - 77.772
+     - 70.668
+     - 77.964
      - M5
      - 77
      - core 8: ``eng_rd_data[431:384]``, ``eng_res_data[215:192]``, ``eng_dec_parent[35:32]``, ``eng_dec_bit[8]``
    * - north
-     - 78.444
-     - 85.740
+     - 78.636
+     - 85.932
      - M5
      - 77
      - core 9: ``eng_rd_data[479:432]``, ``eng_res_data[239:216]``, ``eng_dec_parent[39:36]``, ``eng_dec_bit[9]``
    * - north
-     - 86.412
-     - 93.708
+     - 86.700
+     - 93.996
      - M5
      - 77
      - core 10: ``eng_rd_data[527:480]``, ``eng_res_data[263:240]``, ``eng_dec_parent[43:40]``, ``eng_dec_bit[10]``
    * - north
-     - 94.476
-     - 101.772
+     - 94.668
+     - 101.964
      - M5
      - 77
      - core 11: ``eng_rd_data[575:528]``, ``eng_res_data[287:264]``, ``eng_dec_parent[47:44]``, ``eng_dec_bit[11]``
    * - north
-     - 102.444
-     - 109.740
+     - 102.732
+     - 110.028
      - M5
      - 77
      - core 12: ``eng_rd_data[623:576]``, ``eng_res_data[311:288]``, ``eng_dec_parent[51:48]``, ``eng_dec_bit[12]``
@@ -306,7 +306,7 @@ Tracks of the pin layers, from the same database:
      - 0.012
      - 0.048
      - 0.048 in x
-     - MY
+     - none
    * - M4
      - horizontal
      - 0.012
@@ -339,7 +339,7 @@ whole core:
      - 1.600
      - 7.360
      - 21.600
-     - x 2.160 to 180.960
+     - x 2.160 to 181.062
    * - VDD
      - M9
      - vertical
@@ -355,7 +355,7 @@ whole core:
      - 1.600
      - 4.160
      - 21.600
-     - x 2.160 to 180.792
+     - x 2.160 to 181.062
    * - VSS
      - M9
      - vertical
@@ -364,6 +364,7 @@ whole core:
      - 4.160
      - 21.600
      - y 2.151 to 139.329
+
 
 The top joins a copy from its own M9 straps, either laid on the block's M9
 straps of the same net or placed in the 16.8 um gaps between the pairs
@@ -377,17 +378,17 @@ orientation share one mesh when their origins differ by a multiple of
 
 Our sign-off feeds each net at its M9 pins, as if the top held them at the
 supply voltage. In the chip the two drops add, and the limit of 3% per rail
-holds for their sum. Sign-off measured 2.54% inside the block on the
-testbench's workload in run r16, with the full-load power of each memory
+holds for their sum. Sign-off measured 2.38% inside the block on the
+testbench's workload in run r23, with the full-load power of each memory
 added (3 mW for a 128x64 register file, 5 mW for a 256x128 SRAM). The top
-may therefore lose no more than the remainder, 0.46% at that figure,
+may therefore lose no more than the remainder, 0.62% at that figure,
 between the bumps and the block's M9 pins at the workload's current.
 
 The views report a second, vectorless figure. It takes the tool's default
-switching activity, which is far above the workload's. On r16 the power is
-162.3 mW at SS with the memories by their Liberty views, against 94.95 mW
+switching activity, which is far above the workload's. On r23 the power is
+164.6 mW at SS with the memories by their Liberty views, against 95.02 mW
 on the workload in sign-off. With each memory at its full-load power in
-place of its Liberty figure, the drop is 11.24% on VDD and 9.43% on VSS at
+place of its Liberty figure, the drop is 9.79% on VDD and 7.41% on VSS at
 SS. The map in reports/views/ shows the worst drop at the
 east edge, above the eastern pair of survivor memories. Only the workload
 figure is held to the limit.
@@ -478,7 +479,7 @@ is the mean of early and late arrivals over the registers, from which the
 budgets count. The timing models also carry the insertion, as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin.
 
-.. list-table:: Clock insertion, final database of run r16 (ps)
+.. list-table:: Clock insertion, final database of run r23 (ps)
    :header-rows: 1
    :widths: 12 10 26 26 14
 
@@ -489,24 +490,28 @@ budgets count. The timing models also carry the insertion, as
      - budget reference
    * - ``clk``
      - SS
-     - 254.6, 296.8, 326.3
-     - 254.6, 275.8, 299.6
-     - 277.0
+     - 245.0, 293.9, 335.6
+     - 244.4, 258.4, 292.8
+     - 274.2
    * - ``clk``
      - FF
-     - 169.3, 202.2, 227.7
-     - 169.3, 189.9, 209.0
-     - 189.1
+     - 160.7, 198.5, 239.8
+     - 160.7, 177.8, 202.7
+     - 185.7
    * - ``dmp_clk``
      - SS
-     - 299.7, 307.9, 313.7
-     - 298.0, 299.4, 300.7
-     - 287.8
+     - 280.4, 312.0, 322.3
+     - 323.4, 325.3, 327.2
+     - 291.1
    * - ``dmp_clk``
      - FF
-     - 172.5, 181.0, 185.9
-     - 168.3, 169.2, 170.1
-     - 169.7
+     - 163.5, 185.9, 193.1
+     - 188.1, 189.2, 190.3
+     - 174.0
+
+The ``clk`` sinks of r23 spread over 91.3 ps at SS, from the earliest
+memory to the latest register, which is over the 80 ps skew limit (79.1 ps
+at FF). README.rst lists this as open.
 
 Resets and crossings
 --------------------
@@ -541,9 +546,9 @@ Scan and test
 -------------
 
 The block has full scan in 8 chains, stitched by location after placement.
-In r16 the chains hold 722 or 723 flip-flops each, 5,782 in all, 242 of
-them on ``dmp_clk``. The revision adds its halving flag flop to chain 4,
-which then holds 723. Chain 0 starts with the ``dmp_clk`` flip-flops
+In r23 the chains hold 723 flip-flops each, 5,784 in all, 242 of them on
+``dmp_clk``. The revision adds its halving flag flop to chain 1, which
+then holds 724. Chain 0 starts with the ``dmp_clk`` flip-flops
 and passes to the ``clk`` ones through its one lockup latch.
 
 - The chains shift at 100 MHz with ``scan_en`` and ``test_mode`` high and
@@ -559,7 +564,7 @@ and passes to the ``clk`` ones through its one lockup latch.
 Timing of the final database
 ----------------------------
 
-Setup and hold on the final database of r16, in ps, from the views'
+Setup and hold on the final database of r23, in ps, from the views'
 reports:
 
 .. list-table::
@@ -573,33 +578,33 @@ reports:
      - hold endpoints below 0
    * - func
      - SS
-     - +113.1
-     - +22.8
+     - +88.3
+     - +31.5
      - 0
    * - func
      - FF
-     - +337.6
-     - +0.9
+     - +347.1
+     - +4.9
      - 0
    * - shift
      - SS
-     - +4813.4
-     - +16.3
+     - +4774.0
+     - +10.9
      - 0
    * - shift
      - FF
-     - +4883.3
-     - +3.5
+     - +4849.7
+     - +8.1
      - 0
 
 The hold margin at FF in the functional mode is thin. Flat timing of a
 chip, with the block's netlist and SPEF read in, can read hold inside a
-block a few ps worse than the block alone. With +0.9 ps the block leaves no
-room for that, so a flat run at the top may show hold misses inside the
+block a few ps worse than the block alone. With +4.9 ps the block leaves
+little room for that, so a flat run at the top may show hold misses inside the
 block. These would need a hold ECO of the block and a new sign-off run.
 
 In shift mode the case analysis holds ``scan_en`` high, and OpenSTA then
 passes no clock edge through a clock gate, so the registers behind the gates
-go untimed in these reports (512 endpoints on r16). Sign-off
+go untimed in these reports (512 endpoints on r23). Sign-off
 times them. A flat timing run of shift mode at the top in OpenSTA has the
 same gap.
