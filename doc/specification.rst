@@ -290,9 +290,11 @@ the macros. At a list size of 13 the macros take 15 x 280.9 um²
 With A_cells of standard-cell area the core area is A_cells / 0.48 +
 9,831 um². The height is rounded to whole row pairs and the width then
 rounded up to whole sites, so the start never exceeds 48%. The frozen
-netlist's 7,041 um² of cells (scan flops included) give a core of
+netlist's 7,041 um² of cells (scan flops included) gave a core of
 178.63 x 137.16 um and a die, with its 2.16 um margin, of 182.95 x 141.48 um
-(25,884 um², run r12).
+(25,884 um², run r12). The netlist of the mended channel hand-over (commit
+18f978f) gives a core of 178.90 x 137.16 um and a die of 183.22 x 141.48 um
+(25,922 um², run r23).
 
 - The banks form two rows (eight and five at a list size of 13, the shorter
   one beside the survivor memories), each row with one channel buffer at its

@@ -232,6 +232,51 @@ run, give the cause and the fix.
      - 0
      - 0 by the router and by sign-off
      - 7,407 final
+   * - r22
+     - 13
+     - base of the mended RTL, signed off but for ``record``
+     - +28.4 signed off
+     - 0
+     - +1.11 (FF)
+     - 0
+     - 0
+     - 7,400 final
+   * - r23, first route ECO
+     - 13
+     - base, sign-off failed on slew (20 pins over)
+     - +48.6 signed off
+     - 0
+     - +0.24 (func and shift, FF)
+     - 0
+     - 0
+     - 7,398 final
+   * - r23, second route ECO
+     - 13
+     - base, sign-off failed on hold (one pin, -0.2 ps)
+     - +117.1 signed off
+     - 0
+     - -0.20 (func and shift, FF)
+     - 0
+     - 0
+     - 7,400 final
+   * - r23
+     - 13
+     - base after the route ECO fixes, SIGNOFF PASS
+     - +88.3 signed off
+     - 0
+     - +4.89 (func and shift, FF)
+     - 0
+     - 0
+     - 7,401 final
+   * - r23, revision
+     - 13
+     - ECO on r23, ``make eco`` exit 0, SIGNOFF PASS
+     - +88.3 signed off
+     - 0
+     - +4.87 (func and shift, FF)
+     - 0
+     - 0 by the router and by sign-off
+     - 7,417 final
 
 r05 is ``make ci-flow`` on the RTL as it stands, at its own list size of 16:
 synthesis, placement, the floorplan check and the early sign-off run took
@@ -368,3 +413,18 @@ moved on to the stage's fixes (record ``r21_release.rst``).
 The routed pictures of r10, r13, r16 and r17, under 1,000 px wide, were
 taken out of this folder. The databases of r10 and r13 are gone, so they
 could not be drawn again, and r18 rebuilt r16's base.
+
+r22 is the first layout of the mended channel hand-over (commit 18f978f),
+``make signoff`` on a fresh clone. Its route ECO stopped twice where the
+legalizer found no site for repair cells, and commits 4c227e9 and d578b10
+let it legalize with the placed cells free. Its base sign-off failed only
+``record``, since the figures had moved, and the machine was replaced
+before the run was recorded (record ``r22_handover.rst``).
+
+r23 is the closing run of release 1.2 on a fresh clone of d578b10, on
+another machine of the same kind. Its first route ECO left 20 pins over the
+slew limit on two nets that ``repair_design`` judges at their drivers, and
+commit 83b2d34 buffers such nets. The second missed hold by 0.2 ps at one
+memory write pin after the second route, and commit 286f879 repairs hold
+to 5 ps. The route ECO ran again after each fix in the same folder, and
+the revision's ECO ran on the third (record ``r23_release.rst``).
