@@ -302,7 +302,8 @@ What was not run or not checked
   constraints on r23.
 - The revision's DRT-1231 retry was not exercised, since its first route
   session converged.
-- CI was not run on a clean clone of the commits of this run. Its steps
+- CI (``.ci/run``) ran on a clean clone of commit f37385c, with an empty
+  HOME and NUM_CORES=12, and passed 8 of 8 steps in 33 minutes. Its steps
   stop at placement and do not reach the route ECO, which is what the run
   changed.
 - The skew of 91.3 ps at SS stays over the 80 ps limit in both revisions
