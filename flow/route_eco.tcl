@@ -42,6 +42,136 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+# CLOCK SPLIT
+# The tree builder balances the register tree on estimated wires. In run r23
+# the routed net from clkbuf_2_1_0 to the four buffers of the northwest
+# quadrant had 114 um of wire for loads 30 um apart and took 36.8 ps to its
+# far load at SS (slew 112 ps), where the other inner nets of the register
+# tree took 12 ps at most. The 792 sinks behind it arrived up to 335.6 ps,
+# 45 ps after the median register, and the clock tree check of the project
+# read 91.3 ps of skew at SS against the 80 ps that the requirements allow.
+# An inner net of a register tree (every load a tree buffer) whose far load
+# lies more than 20 ps behind its driver, with sinks more than 30 ps after
+# the median register, gets a copy of its driver beside it on the same input
+# net, which takes the loads on the far side of the median along the wider
+# spread of the loads.
+proc clock_sinks_latest {net} {
+  set latest ""
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|ICG)} $master]} {
+        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+        continue
+      }
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set arrival [get_property $pin arrival_max_rise]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  return $latest
+}
+proc iterm_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+set register_arrivals [lsort -real [lmap pin [all_registers -clock clk -clock_pins] {
+  get_property $pin arrival_max_rise
+}]]
+set median_register [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set clock_splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  set inner 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      if {![string match BUFx12f* [[[$iterm getInst] getMaster] getName]]} {
+        set inner 0
+      }
+    }
+  }
+  if {$driver eq "" || !$inner || [llength $loads] < 2
+      || ![string match BUFx12f* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set driven [get_property [iterm_pin $driver] arrival_max_rise]
+  set far 0.0
+  foreach iterm $loads {
+    set far [expr {max($far, [get_property [iterm_pin $iterm] arrival_max_rise] - $driven)}]
+  }
+  set latest [clock_sinks_latest $net]
+  if {$far <= 20.0 || $latest eq "" || $latest <= $median_register + 30.0} {
+    continue
+  }
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index 0 [lmap iterm $loads {list [lindex [$iterm getAvgXY] $axis] $iterm}]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 1}]
+  set high [lmap entry [lrange $sorted $half end] {lindex $entry 1}]
+  set origin [lindex [$driver getAvgXY] $axis]
+  set low_mean [expr {abs([tcl::mathop::+ {*}[lmap iterm $low {lindex [$iterm getAvgXY] $axis}]] / double([llength $low]) - $origin)}]
+  set high_mean [expr {abs([tcl::mathop::+ {*}[lmap iterm $high {lindex [$iterm getAvgXY] $axis}]] / double([llength $high]) - $origin)}]
+  set moved [expr {$low_mean > $high_mean ? $low : $high}]
+  set kept [expr {$moved eq $low ? $high : $low}]
+  # Both halves go to new nets, so that the old net's extracted wire, which
+  # the timer would keep for the half left on it, goes with it. Each new net
+  # counts until it is routed with a lumped wire of 0.19 fF/um, the extracted
+  # figure of the old net, over the half perimeter of its pins.
+  set copy [odb::dbInst_create $block $split_master clock_split_$clock_splits]
+  set copy_net [odb::dbNet_create $block clock_split_net_$clock_splits]
+  set kept_net [odb::dbNet_create $block clock_split_kept_$clock_splits]
+  $copy_net setSigType CLOCK
+  $kept_net setSigType CLOCK
+  [$copy findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  foreach iterm [concat [list $driver] $kept] {
+    $iterm disconnect
+    $iterm connect $kept_net
+  }
+  set old_name [$net getName]
+  odb::dbNet_destroy $net
+  lassign [[$driver getInst] getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  set units [$block getDbUnitsPerMicron]
+  foreach {new_net pins} [list $copy_net [concat [list $driver] $moved] $kept_net [concat [list $driver] $kept]] {
+    set xs [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $pins {lindex [$iterm getAvgXY] 2}]
+    set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]
+    set_load [expr {0.19 * $length}] [get_nets [$new_net getName]]
+  }
+  puts [format "route eco: clock split %d on %s, far load %.1f ps behind its driver, latest sink %.1f ps against a median register of %.1f ps, %d of %d loads to clock_split_%d" \
+    $clock_splits $old_name $far $latest $median_register [llength $moved] [llength $loads] $clock_splits]
+  incr clock_splits
+}
+puts "route eco: $clock_splits clock splits"
+
 # The scan controls are free for the slew repair too, because sign-off checks
 # slew on the scan-enable tree, which case analysis would hide. The margin
 # covers the change of every wire when the design is routed again: with none,
