@@ -99,7 +99,7 @@ The patch (eco/rtl.patch) adds 23 lines and removes 6 in three files.
 Yosys and ABC map the eight lanes alone to 141 ASAP7 LVT cells, about 18 a
 lane, and ``read_halve`` drives 48 selects, which takes a few buffers. The
 new flop is the only new register. The ECO stage hangs it on an existing
-clock leaf and scan chain. On the base of release 1.2 (run r23) the stage
+clock leaf and scan chain. On the base of release 1.3 (run r24) the stage
 added 152 cells, as on every base before it: the flop, 6 gates of its next state and 145 lane cells
 (mapped with ABC's default script, which gave 145 cells where the flow's
 speed script gave 190). The flag is a held demapper-domain register, read only for a buffer
@@ -186,7 +186,7 @@ times. The stage stops unless the router's own count ends at 0. The
 routing check then runs the router's checker on the base before the ECO
 and on the routed revision, each in a session that has not routed, and
 lists the markers that only the revision has. The checker reports markers
-on the signed-off base too (991 in run r23) that neither the router nor
+on the signed-off base too (1,042 in run r24) that neither the router nor
 sign-off's routing check counts, so its list is a report for review and
 does not stop the stage. The final session stops the stage where a clock
 net other than the flop's leaf was routed differently from the base.
@@ -199,16 +199,16 @@ state). The router may also move base wires next to these nets while it
 clears its markers. We allow one such neighbour for each changed net, so
 signoff/bratsk_psu_eco.toml bounds ``nets_rerouted`` at 414.
 
-On the base of release 1.2 (run r23) the stage placed the 152 cells within
+On the base of release 1.3 (run r24) the stage placed the 152 cells within
 1.07 um of their targets on average and 8.98 um at most, two of them within
 2.4 um of the core's edge, and hung the flag flop on the leaf
 ``clknet_leaf_17_clk_tap_regs`` and in scan chain 1, as flop 716 of 724.
-The first route session, with 855 clock nets held, converged to 0 in seven
-iterations without a DRT-1231 stop. 311 nets came out routed differently
-from the base: the 207 whose pins changed and 104 neighbours, within the
+The first route session, with 856 clock nets held, converged to 0 in five
+iterations without a DRT-1231 stop. 312 nets came out routed differently
+from the base: the 207 whose pins changed and 105 neighbours, within the
 bound of 414, and no clock net but the flop's leaf. The routing check lists
-13 markers that only the revision has, all among the new cells. The
-channel read path keeps 624.0 ps at SS, extracted (base 741.4 ps).
+10 markers that only the revision has, all among the new cells. The
+channel read path keeps 622.9 ps at SS, extracted (base 740.3 ps).
 
 Verification
 ------------
