@@ -9,8 +9,9 @@ supply, clock, constrain and test the two copies. Port behaviour is in
 specification".
 
 Unless another run is named, the figures below come from ``make views`` on
-the final database of run r23, the base of release 1.2 that ``make gds``
-built from a fresh clone and that sign-off passed. Its parasitics are extracted. The
+the final database of run r24, the base of release 1.3, whose route ECO
+ran on the routed database that ``make gds`` built from a fresh clone in
+run r23, and that sign-off passed. Its parasitics are extracted. The
 memories have a typical view only, so every timing figure here is an
 estimate.
 
@@ -59,7 +60,7 @@ The handed-over SDC files are written by ``write_sdc`` from the committed
 constraints of each mode, so they need nothing outside the views. The
 reason for every exception stands in the committed constraints. Read back
 on the trial database of run r13 at SS, both gave the same worst setup and
-hold slack as the committed files. That comparison was not repeated on r16 or r23.
+hold slack as the committed files. That comparison was not repeated on r16, r23 or r24.
 
 Which revision to build
 -----------------------
@@ -74,10 +75,10 @@ We deliver two revisions with the same outline, pins, macros and clock tree:
 
 The chip builds the base until the LLR scaling of the next demapper is
 approved, and the revision after that. The abstract and the pin map hold for
-both (the two LEF files of r23 are identical). The netlist, parasitics, timing models and GDS belong to one revision
+both (the two LEF files of r24 are identical, and equal to r23's). The netlist, parasitics, timing models and GDS belong to one revision
 and must not be mixed. ``make views VIEW_SOURCE=build/eco/results`` writes
 the revision's views beside its results. Both sets were built from the
-final databases of run r23, base and revision.
+final databases of run r24, base and revision.
 
 The revision's timing differs little from the base's. From its views'
 reports, in ps:
@@ -93,30 +94,30 @@ reports, in ps:
      - clk registers, min, mean and max insertion
    * - func
      - SS
-     - +88.3
-     - +31.5
-     - 245.0, 293.9, 335.6
+     - +85.8
+     - +24.4
+     - 247.0, 289.7, 307.3
    * - func
      - FF
-     - +347.1
-     - +4.9
-     - 160.7, 198.5, 239.8
+     - +356.3
+     - +3.3
+     - 160.8, 194.5, 211.8
    * - shift
      - SS
-     - +4773.9
-     - +10.4
+     - +4775.4
+     - +4.6
      -
    * - shift
      - FF
-     - +4849.7
-     - +8.0
+     - +4850.7
+     - +7.7
      -
 
 The revision's route moved only the changed nets and their neighbours, no
 clock net but the flag flop's leaf, so its ``clk`` insertion equals the
-base's. Its ``dmp_clk`` insertion is up to 1.1 ps later (the memories at
-SS), and its budget references are 274.2 ps for ``clk`` and 291.8 ps for
-``dmp_clk`` at SS, and 185.7 ps and 174.4 ps at FF.
+base's. Its ``dmp_clk`` insertion is up to 1.8 ps later (the memories at
+SS), and its budget references are 270.2 ps for ``clk`` and 292.9 ps for
+``dmp_clk`` at SS, and 182.0 ps and 174.6 ps at FF.
 
 Placement
 ---------
@@ -132,9 +133,9 @@ the pitch of every pin layer, with the platform's track offsets at the top.
 A mirror keeps them on track only when the die spans a whole number of
 pitches between a layer's track offset and the same offset from the far
 edge. ``flow/abstract.tcl`` checks this on the final database and writes
-the mirrors that pass as the LEF's ``SYMMETRY``. On r23 the pins use M4
-and M5 only, and the origin must lie on a multiple of 0.048 um in x and y.
-The die of r23 is 0.270 um wider than release 1.1's 182.952 um, because
+the mirrors that pass as the LEF's ``SYMMETRY``. On r24, as on r23, the pins
+use M4 and M5 only, and the origin must lie on a multiple of 0.048 um in x
+and y. The die of r23 and r24 is 0.270 um wider than release 1.1's 182.952 um, because
 the core is sized to the starting utilization of the mended RTL, and
 183.222 um is not a whole number of M5 pitches from track offset to track
 offset. A mirror about the y axis therefore puts the north and south pins
@@ -165,8 +166,9 @@ Pin map
 -------
 
 The tables of pins, tracks and supply straps in these notes are generated
-from the final database of r23 by ``make pin-map`` (scripts/pin_map.tcl), which
-writes them to reports/views/pin_map.rst. Positions run along the edge in
+from the final database of r24 by ``make pin-map`` (scripts/pin_map.tcl),
+which writes them to reports/views/pin_map.rst. They are the same as r23's.
+Positions run along the edge in
 the block's own coordinates, west to east on the north and south edges and
 south to north on the west and east edges.
 
@@ -379,16 +381,16 @@ orientation share one mesh when their origins differ by a multiple of
 Our sign-off feeds each net at its M9 pins, as if the top held them at the
 supply voltage. In the chip the two drops add, and the limit of 3% per rail
 holds for their sum. Sign-off measured 2.38% inside the block on the
-testbench's workload in run r23, with the full-load power of each memory
+testbench's workload in run r24, with the full-load power of each memory
 added (3 mW for a 128x64 register file, 5 mW for a 256x128 SRAM). The top
 may therefore lose no more than the remainder, 0.62% at that figure,
 between the bumps and the block's M9 pins at the workload's current.
 
 The views report a second, vectorless figure. It takes the tool's default
-switching activity, which is far above the workload's. On r23 the power is
+switching activity, which is far above the workload's. On r24 the power is
 164.6 mW at SS with the memories by their Liberty views, against 95.02 mW
 on the workload in sign-off. With each memory at its full-load power in
-place of its Liberty figure, the drop is 9.79% on VDD and 7.41% on VSS at
+place of its Liberty figure, the drop is 9.74% on VDD and 7.41% on VSS at
 SS. The map in reports/views/ shows the worst drop at the
 east edge, above the eastern pair of survivor memories. Only the workload
 figure is held to the limit.
@@ -479,7 +481,7 @@ is the mean of early and late arrivals over the registers, from which the
 budgets count. The timing models also carry the insertion, as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin.
 
-.. list-table:: Clock insertion, final database of run r23 (ps)
+.. list-table:: Clock insertion, final database of run r24 (ps)
    :header-rows: 1
    :widths: 12 10 26 26 14
 
@@ -490,28 +492,31 @@ budgets count. The timing models also carry the insertion, as
      - budget reference
    * - ``clk``
      - SS
-     - 245.0, 293.9, 335.6
-     - 244.4, 258.4, 292.8
-     - 274.2
+     - 247.0, 289.7, 307.3
+     - 246.7, 260.4, 298.1
+     - 270.2
    * - ``clk``
      - FF
-     - 160.7, 198.5, 239.8
-     - 160.7, 177.8, 202.7
-     - 185.7
+     - 160.8, 194.5, 211.8
+     - 160.8, 179.5, 207.1
+     - 182.0
    * - ``dmp_clk``
      - SS
-     - 280.4, 312.0, 322.3
-     - 323.4, 325.3, 327.2
-     - 291.1
+     - 281.1, 312.5, 322.3
+     - 324.8, 326.6, 328.4
+     - 291.6
    * - ``dmp_clk``
      - FF
-     - 163.5, 185.9, 193.1
-     - 188.1, 189.2, 190.3
+     - 163.7, 185.9, 192.7
+     - 188.9, 190.0, 191.1
      - 174.0
 
-The ``clk`` sinks of r23 spread over 91.3 ps at SS, from the earliest
-memory to the latest register, which is over the 80 ps skew limit (79.1 ps
-at FF). README.rst lists this as open.
+The ``clk`` sinks of r24 spread over 60.6 ps at SS, from the earliest
+memory (246.7 ps) to the latest register (307.3 ps), and over 51.0 ps at
+FF, within the 80 ps skew limit. The memories are clocked ahead of the
+registers on purpose, so that their inputs meet the memories' hold time
+with few buffers. In r23 the same tree read 91.3 ps at SS, until the route
+ECO gave a second driver to the slow net of the northwest quadrant.
 
 Resets and crossings
 --------------------
@@ -546,7 +551,7 @@ Scan and test
 -------------
 
 The block has full scan in 8 chains, stitched by location after placement.
-In r23 the chains hold 723 flip-flops each, 5,784 in all, 242 of them on
+In r23 and r24 the chains hold 723 flip-flops each, 5,784 in all, 242 of them on
 ``dmp_clk``. The revision adds its halving flag flop to chain 1, which
 then holds 724. Chain 0 starts with the ``dmp_clk`` flip-flops
 and passes to the ``clk`` ones through its one lockup latch.
@@ -564,7 +569,7 @@ and passes to the ``clk`` ones through its one lockup latch.
 Timing of the final database
 ----------------------------
 
-Setup and hold on the final database of r23, in ps, from the views'
+Setup and hold on the final database of r24, in ps, from the views'
 reports:
 
 .. list-table::
@@ -578,33 +583,33 @@ reports:
      - hold endpoints below 0
    * - func
      - SS
-     - +88.3
-     - +31.5
+     - +85.8
+     - +24.4
      - 0
    * - func
      - FF
-     - +347.1
-     - +4.9
+     - +356.3
+     - +3.3
      - 0
    * - shift
      - SS
-     - +4774.0
-     - +10.9
+     - +4775.7
+     - +5.7
      - 0
    * - shift
      - FF
-     - +4849.7
-     - +8.1
+     - +4850.8
+     - +7.7
      - 0
 
 The hold margin at FF in the functional mode is thin. Flat timing of a
 chip, with the block's netlist and SPEF read in, can read hold inside a
-block a few ps worse than the block alone. With +4.9 ps the block leaves
+block a few ps worse than the block alone. With +3.3 ps the block leaves
 little room for that, so a flat run at the top may show hold misses inside the
 block. These would need a hold ECO of the block and a new sign-off run.
 
 In shift mode the case analysis holds ``scan_en`` high, and OpenSTA then
 passes no clock edge through a clock gate, so the registers behind the gates
-go untimed in these reports (512 endpoints on r23). Sign-off
+go untimed in these reports (512 endpoints on r24). Sign-off
 times them. A flat timing run of shift mode at the top in OpenSTA has the
 same gap.
