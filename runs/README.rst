@@ -277,6 +277,24 @@ run, give the cause and the fix.
      - 0
      - 0 by the router and by sign-off
      - 7,417 final
+   * - r24
+     - 13
+     - route ECO with the clock split on r23, SIGNOFF PASS, skew 60.6 ps
+     - +85.8 signed off
+     - 0
+     - +3.31 (func and shift, FF)
+     - 0
+     - 0
+     - 7,403 final
+   * - r24, revision
+     - 13
+     - ECO on r24, ``make eco`` exit 0, SIGNOFF PASS
+     - +85.8 signed off
+     - 0
+     - +3.31 (func and shift, FF)
+     - 0
+     - 0 by the router and by sign-off
+     - 7,419 final
 
 r05 is ``make ci-flow`` on the RTL as it stands, at its own list size of 16:
 synthesis, placement, the floorplan check and the early sign-off run took
@@ -428,3 +446,11 @@ commit 83b2d34 buffers such nets. The second missed hold by 0.2 ps at one
 memory write pin after the second route, and commit 286f879 repairs hold
 to 5 ps. The route ECO ran again after each fix in the same folder, and
 the revision's ECO ran on the third (record ``r23_release.rst``).
+
+r24 ran the route ECO again on r23's routed database with the clock split
+of commit 520ad79. The net from ``clkbuf_2_1_0`` to the four level-4
+buffers of the northwest quadrant had 114 um of wire for loads 30 um apart
+and took 36.8 ps to its far load, which took 792 registers to 335.6 ps and
+the ``clk`` skew at SS to 91.3 ps. A copy of the driver took two of the
+loads, and the skew fell to 60.6 ps at SS and 51.0 ps at FF. Both levels
+passed sign-off and our own checks (record ``r24_clock_split.rst``).

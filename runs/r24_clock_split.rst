@@ -146,8 +146,9 @@ because it passed while signoff/pending still listed it::
                           clock_tree_SS: SS, insertion at most 328.4 ps,
                           skew at most 60.6 ps
 
-With the row taken out, our own checks ran again (22:44 to 22:47) and passed 7 of 7, with the scan shift
-through 8 chains of at most 723 flops in 1,517 shift cycles.
+With the row taken out, our own checks ran again (22:44 to 22:47) and
+passed 7 of 7, with the scan shift through 8 chains of at most 723 flops in
+1,517 shift cycles.
 
 Revision
 --------
@@ -184,6 +185,22 @@ passed 7 of 7: clock tree at SS 60.6 ps (insertion at most 330.2 ps, the
 ``dmp_clk`` channel buffers), at FF 51.0 ps, and the scan shift through
 chain 1 at 724 flops in 1,519 shift cycles. The channel read path reads
 622.9 ps at SS (r23: 624.0 ps).
+
+Release runs and views
+----------------------
+
+On commit 063d82f, with the rows written above in runs/signoff.csv,
+``signoff run --release`` ended in SIGNOFF PASS on both final databases:
+the base with 29 checks, ``record`` 16 of 16 (23:04 to 23:34), and the
+revision with 30, ``record`` 17 of 17 (23:43 to 00:11). ``make views``
+wrote the hand-off views of both levels. Their LEF files are identical to
+each other and to r23's (``SIZE 183.222 BY 141.48``, ``SYMMETRY X``), and
+``make pin-map`` gives the same tables as on r23. The views' summaries::
+
+   base      func SS  setup +85.8  hold +24.4   clk registers 247.0 289.7 307.3
+             func FF  setup +356.3 hold +3.3    clk registers 160.8 194.5 211.8
+   revision  func SS  setup +85.8  hold +24.4   dmp_clk memories up to 330.2
+             func FF  setup +356.3 hold +3.3
 
 What was not run or not checked
 -------------------------------
