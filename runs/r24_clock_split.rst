@@ -191,7 +191,7 @@ Release runs and views
 
 On commit 063d82f, with the rows written above in runs/signoff.csv,
 ``signoff run --release`` ended in SIGNOFF PASS on both final databases:
-the base with 29 checks, ``record`` 16 of 16 (23:04 to 23:34), and the
+the base with 29 checks, ``record`` 16 of 16 (23:08 to 23:34), and the
 revision with 30, ``record`` 17 of 17 (23:43 to 00:11). ``make views``
 wrote the hand-off views of both levels. Their LEF files are identical to
 each other and to r23's (``SIZE 183.222 BY 141.48``, ``SYMMETRY X``), and
