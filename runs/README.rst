@@ -295,6 +295,15 @@ run, give the cause and the fix.
      - 0
      - 0 by the router and by sign-off
      - 7,419 final
+   * - r25
+     - 13
+     - ``make signoff`` of 063d82f from a clean checkout, base SIGNOFF FAIL
+     - -44.0 signed off
+     - -90.1
+     - -3.73 (func and shift, FF)
+     - 0
+     - 0
+     - 7,405 final
 
 r05 is ``make ci-flow`` on the RTL as it stands, at its own list size of 16:
 synthesis, placement, the floorplan check and the early sign-off run took
@@ -454,3 +463,12 @@ and took 36.8 ps to its far load, which took 792 registers to 335.6 ps and
 the ``clk`` skew at SS to 91.3 ps. A copy of the driver took two of the
 loads, and the skew fell to 60.6 ps at SS and 51.0 ps at FF. Both levels
 passed sign-off and our own checks (record ``r24_clock_split.rst``).
+
+
+r25 is ``make signoff`` on a clean clone of commit 063d82f. Its stages had
+the same inputs as r23's, but from the clock tree's last legalization on
+the run parted from r23 (18 hold buffers at the global route against 717),
+so its layout is its own. Its route ECO split no clock net, and the skew
+read 71.5 ps at SS. Its base missed setup by 44.0 ps through three hold
+buffers of the route ECO, and hold by 3.7 ps, so ``make`` stopped before
+the revision (record ``r25_signoff.rst``).
