@@ -4,10 +4,17 @@ set flow_corners {SS FF}
 source $::env(FLOW_SCRIPTS)/open.tcl
 
 # PARASITICS
-# Extracted from the routed wires, one model for both corners.
+# Extracted from the routed wires, one model for both corners. The nets that
+# the repairs below make have no extracted wire. Estimated from placement
+# first, they take that estimate, where the resizer otherwise fell back to
+# wire load models (EST-0027): in run r25 the hold repair then put three
+# buffers (128 ps) on the path from the port register result_data[28] into
+# the selection unit, and sign-off read -44.0 ps of setup after the second
+# route. With the estimate, the same database came to +25.5 ps.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 write_spef $reports_dir/5_4_route_eco.spef
+estimate_parasitics -placement
 foreach corner {SS FF} {
   read_spef -corner $corner $reports_dir/5_4_route_eco.spef
 }
@@ -137,7 +144,9 @@ foreach net [$block getNets] {
   # Both halves go to new nets, so that the old net's extracted wire, which
   # the timer would keep for the half left on it, goes with it. Each new net
   # counts until it is routed with a lumped wire of 0.19 fF/um, the extracted
-  # figure of the old net, over the half perimeter of its pins.
+  # figure of the old net, over the half perimeter of its pins. Run r24 split
+  # before the placement estimate of section PARASITICS was added, and no
+  # run has split with it since.
   set copy [odb::dbInst_create $block $split_master clock_split_$clock_splits]
   set copy_net [odb::dbNet_create $block clock_split_net_$clock_splits]
   set kept_net [odb::dbNet_create $block clock_split_kept_$clock_splits]
