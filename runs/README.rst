@@ -304,6 +304,15 @@ run, give the cause and the fix.
      - 0
      - 0
      - 7,405 final
+   * - r25, route ECO with estimate
+     - 13
+     - route ECO of 994bb4b on r25, sign-off failed only ``record``
+     - +25.5 signed off
+     - 0
+     - +2.56 (func and shift, FF)
+     - 0
+     - 0
+     - 7,405 final
 
 r05 is ``make ci-flow`` on the RTL as it stands, at its own list size of 16:
 synthesis, placement, the floorplan check and the early sign-off run took
@@ -471,4 +480,6 @@ the run parted from r23 (18 hold buffers at the global route against 717),
 so its layout is its own. Its route ECO split no clock net, and the skew
 read 71.5 ps at SS. Its base missed setup by 44.0 ps through three hold
 buffers of the route ECO, and hold by 3.7 ps, so ``make`` stopped before
-the revision (record ``r25_signoff.rst``).
+the revision. Run again on r25's database with a placement estimate for
+the nets that its repairs make (commit 994bb4b), the route ECO gave setup
++25.5 ps and hold +2.6 ps (record ``r25_signoff.rst``).

@@ -12,8 +12,8 @@ FAIL, so ``make`` stopped before our own checks and before the revision::
    SIGNOFF FAIL bratsk_psu (not signed off): 27 passed; failed: slack, record
    make: *** [Makefile:372: base-signoff] Error 1
 
-Our own checks then ran by hand on its final database and passed 7 of 7.
-The revision's ECO was not run on r25's base.
+Our own checks then ran by hand on its final database and passed 7 of 7,
+and ``make eco`` by hand on its base (below).
 
 The flow does not repeat
 ------------------------
@@ -72,6 +72,30 @@ repair makes have no parasitics there: its log reads::
 in r25, as in r23 and r24. Its hold repair therefore judged the setup cost
 of its buffers without their wires, and the second route then routed them.
 
+Route ECO with a placement estimate
+-----------------------------------
+
+The route ECO ran again on r25's database from ``5_3_route_shift``, in a
+copy of its build folder, with one line added: ``estimate_parasitics
+-placement`` ahead of reading the extracted SPEF, so that the nets that
+the repairs make take an estimate (commit 994bb4b holds the same line).
+``make gds NUM_CORES=10`` (00:46 to 01:32) and ``signoff run
+signoff/bratsk_psu.toml -j 8`` (01:32 to 01:51) followed::
+
+   route eco: 0 clock splits
+   route eco: 1 slew buffers
+   [INFO RSZ-0032] Inserted 119 hold buffers.
+   route eco: 147 cells added
+   route eco: 290 nets changed
+   violations by iteration: 26,038  5,734  4,972  343  90  59  23  9  1  1  1  0
+
+   setup/func/SS  +0.025488 ns, the same path from result_data[28]
+   hold/func/FF   +0.002556 ns, u_sequencer.read_address[1] to channel buffer 0 raddr_in[1]
+   SIGNOFF FAIL bratsk_psu (not signed off): 28 passed; failed: record
+
+Only ``record`` failed, on setup slack (+25.5 ps against r24's +85.8 ps).
+The trial's own checks and revision were not run.
+
 Clock tree and own checks
 -------------------------
 
@@ -84,10 +108,24 @@ Clock tree and own checks
 The ``clk`` skew is within the 80 ps limit on r25's own route without a
 clock split. The northwest quadrant is again the latest, at 323.3 ps.
 
+Revision on r25's base
+----------------------
+
+``make eco NUM_CORES=4`` ran by hand on r25's first base (before the
+trial). Its routing check was killed by the kernel for memory (25 GB)
+while the trial's detailed route ran beside it, and ``make eco`` ran again
+from that step and exited 0: 152 cells added, 342 nets routed differently
+from the base (135 of them with unchanged pins, no clock net), and 12
+markers of the router's checker only on the revision, on M3 and M4 among
+the new cells. It was not signed off.
+
+runs/r25_routed.png is the base at 480 px.
+
 What was not run or not checked
 -------------------------------
 
-- The revision's ECO and sign-off on r25's base, since ``make signoff``
-  stopped at the base.
-- A setup check after the route ECO's hold repair, or an estimate of the
-  new nets' wires in that stage, was not in the flow of r25.
+- The revision's sign-off on r25's base, since ``make signoff`` stopped at
+  the base.
+- No ``make signoff`` has run with the placement estimate of commit
+  994bb4b from synthesis on.
+- A setup check after the route ECO's hold repair is not in the flow.
