@@ -16,7 +16,7 @@ export FLOW_SCRIPTS := $(CURDIR)/flow
 export PLATFORM_DIR FLOW_DONT_USE
 export TMPDIR := /tmp
 
-OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
 
 # ORFS runs synthesis only. The platform sets DONT_USE_CELLS itself, so the list
 # is passed on the command line, where it wins.
@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(REPORTS_DIR) \
   LOG_DIR=$(abspath $(LOGS)) \
   OBJECTS_DIR=$(abspath $(FLOW_DIR)/objects) \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(FLOW_THREADS) \
   $(if $(LIST_SIZE),LIST_SIZE=$(LIST_SIZE)) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
@@ -53,7 +53,7 @@ FORCE:
 
 # One OpenROAD stage: script, input database, output database.
 define stage
-$(call stamp,$(basename $(3)),$(RESULTS)/$(3),$(basename $(2)),flow/$(1).tcl)
+$(call stamp,$(basename $(3)),$(RESULTS)/$(3),$(basename $(2)),flow/$(1).tcl,,FLOW_THREADS)
 $(RESULTS)/$(3): $(RESULTS)/$(basename $(3)).inputs | $(RESULTS)/$(2)
 	@mkdir -p $(LOGS) $(REPORTS_DIR)
 	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(basename $(3)).log
@@ -70,12 +70,12 @@ SYNTH_READS := DESIGN_NAME DESIGN_NICKNAME PLATFORM VERILOG_FILES VERILOG_TOP_PA
   ABC_CLOCK_PERIOD_IN_PS SYNTH_MEMORY_MAX_BITS FLOW_DONT_USE
 CONFIG_SETTINGS := $(shell sed -n 's/^export  *\([A-Za-z0-9_]*\).*/\1/p' flow/config.mk)
 STAGE_SETTINGS := $(sort $(patsubst env(%),%,$(shell grep -ho 'env([A-Za-z0-9_]*)' flow/*.tcl)))
-RECIPE_SETTINGS := ROUTE_THREADS
+RECIPE_SETTINGS := ROUTE_THREADS FLOW_THREADS
 SYNTH_SETTINGS := $(sort $(SYNTH_READS) $(filter-out $(STAGE_SETTINGS) $(RECIPE_SETTINGS),$(CONFIG_SETTINGS)))
 
 synth: $(RESULTS)/1_synth.odb
 
-$(eval $(call stamp,1_synth,$(RESULTS)/1_synth.odb,,,$(DESIGN_FILES) constraints/func.sdc,$(SYNTH_SETTINGS)))
+$(eval $(call stamp,1_synth,$(RESULTS)/1_synth.odb,,,$(DESIGN_FILES) constraints/func.sdc,$(SYNTH_SETTINGS) FLOW_THREADS))
 
 # ORFS decides by date, so its own stamp is removed to make it run.
 $(RESULTS)/1_synth.odb: $(RESULTS)/1_synth.inputs
@@ -111,7 +111,7 @@ cts: $(RESULTS)/4_2_hold_shift.odb
 # A trial global route of the placed design, with ideal clocks, judges a
 # floorplan before the clock tree is built.
 $(eval $(call stamp,5_0_global_route_trial,$(RESULTS)/5_0_global_route_trial.odb,3_4_detail_place,flow/global_route.tcl,, \
-  ROUTE_INPUT=3_4_detail_place.odb ROUTE_OUTPUT=5_0_global_route_trial.odb))
+  ROUTE_INPUT=3_4_detail_place.odb ROUTE_OUTPUT=5_0_global_route_trial.odb FLOW_THREADS))
 
 $(RESULTS)/5_0_global_route_trial.odb: $(RESULTS)/5_0_global_route_trial.inputs | $(RESULTS)/3_4_detail_place.odb
 	@mkdir -p $(LOGS) $(REPORTS_DIR)
@@ -122,7 +122,7 @@ $(RESULTS)/5_0_global_route_trial.odb: $(RESULTS)/5_0_global_route_trial.inputs 
 global-route-trial: $(RESULTS)/5_0_global_route_trial.odb
 
 $(eval $(call stamp,5_1_global_route,$(RESULTS)/5_1_global_route.odb,4_2_hold_shift,flow/global_route.tcl,, \
-  ROUTE_INPUT=4_2_hold_shift.odb ROUTE_OUTPUT=5_1_global_route.odb))
+  ROUTE_INPUT=4_2_hold_shift.odb ROUTE_OUTPUT=5_1_global_route.odb FLOW_THREADS))
 
 $(RESULTS)/5_1_global_route.odb: $(RESULTS)/5_1_global_route.inputs | $(RESULTS)/4_2_hold_shift.odb
 	@mkdir -p $(LOGS) $(REPORTS_DIR)
@@ -163,7 +163,7 @@ $(eval $(call stage,fill,5_4_route_eco.odb,5_5_fill.odb))
 
 FINAL_FILES := $(addprefix $(RESULTS)/6_final,.odb .def .v _pg.v .sdc)
 
-$(eval $(call stamp,6_final,$(FINAL_FILES),5_5_fill,flow/final.tcl))
+$(eval $(call stamp,6_final,$(FINAL_FILES),5_5_fill,flow/final.tcl,,FLOW_THREADS))
 
 $(FINAL_FILES) &: $(RESULTS)/6_final.inputs | $(RESULTS)/5_5_fill.odb
 	@mkdir -p $(LOGS) $(REPORTS_DIR)

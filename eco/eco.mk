@@ -37,7 +37,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(abspath $(ECO_REPORTS)) \
   LOG_DIR=$(abspath $(ECO_LOGS)) \
   OBJECTS_DIR=$(abspath $(ECO_OBJECTS)) \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 $(ECO_RESULTS)/1_2_yosys.v: $(DESIGN_FILES) eco/rtl.patch eco/design.json flow/config.mk constraints/func.sdc

@@ -82,8 +82,11 @@ export DETAIL_PLACE_PADDING ?= 0
 export ROUTE_LAYER_ADJUSTMENTS ?= M2 0.55 M3 0.45 M4 0.3 M5 0.25 M6 0.2 M7 0.2
 export ROUTE_ANTENNA_ROUNDS = 3
 
-# The detailed router's result depends on its thread count, so the count is
-# pinned here, whatever NUM_CORES the other stages run with.
+# The detailed router's result depends on its thread count, and so may other
+# stages' results, so every layout stage runs on a pinned count, whatever
+# NUM_CORES the checks run with: the detailed router and the route ECO on
+# ROUTE_THREADS, synthesis and every other OpenROAD stage on FLOW_THREADS.
+export FLOW_THREADS = 8
 export ROUTE_THREADS = 12
 export EXTRACTION_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
 
