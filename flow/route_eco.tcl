@@ -4,19 +4,14 @@ set flow_corners {SS FF}
 source $::env(FLOW_SCRIPTS)/open.tcl
 
 # PARASITICS
-# Extracted from the routed wires, one model for both corners. The nets that
-# the repairs below make have no extracted wire. Estimated from placement
-# first, they take that estimate, where the resizer otherwise fell back to
-# wire load models (EST-0027): in run r25 the hold repair then put three
-# buffers (128 ps) on the path from the port register result_data[28] into
-# the selection unit, and sign-off read -44.0 ps of setup after the second
-# route. With the estimate, the same database came to +25.5 ps.
+# Extracted from the routed wires, one model for both corners. The clock
+# split below judges the tree on them alone.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-write_spef $reports_dir/5_4_route_eco.spef
-estimate_parasitics -placement
+set spef $reports_dir/5_4_route_eco.spef
+write_spef $spef
 foreach corner {SS FF} {
-  read_spef -corner $corner $reports_dir/5_4_route_eco.spef
+  read_spef -corner $corner $spef
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_worst_slack -max
@@ -99,6 +94,7 @@ set register_arrivals [lsort -real [lmap pin [all_registers -clock clk -clock_pi
 set median_register [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
 set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set clock_splits 0
+set split_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -142,11 +138,8 @@ foreach net [$block getNets] {
   set moved [expr {$low_mean > $high_mean ? $low : $high}]
   set kept [expr {$moved eq $low ? $high : $low}]
   # Both halves go to new nets, so that the old net's extracted wire, which
-  # the timer would keep for the half left on it, goes with it. Each new net
-  # counts until it is routed with a lumped wire of 0.19 fF/um, the extracted
-  # figure of the old net, over the half perimeter of its pins. Run r24 split
-  # before the placement estimate of section PARASITICS was added, and no
-  # run has split with it since.
+  # the timer would keep for the half left on it, goes with it. The new nets
+  # take the placement estimate of section ESTIMATE until they are routed.
   set copy [odb::dbInst_create $block $split_master clock_split_$clock_splits]
   set copy_net [odb::dbNet_create $block clock_split_net_$clock_splits]
   set kept_net [odb::dbNet_create $block clock_split_kept_$clock_splits]
@@ -163,23 +156,45 @@ foreach net [$block getNets] {
     $iterm connect $kept_net
   }
   set old_name [$net getName]
+  lappend split_nets $old_name
   odb::dbNet_destroy $net
   lassign [[$driver getInst] getLocation] x y
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
-  set units [$block getDbUnitsPerMicron]
-  foreach {new_net pins} [list $copy_net [concat [list $driver] $moved] $kept_net [concat [list $driver] $kept]] {
-    set xs [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]
-    set ys [lmap iterm $pins {lindex [$iterm getAvgXY] 2}]
-    set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]
-    set_load [expr {0.19 * $length}] [get_nets [$new_net getName]]
-  }
   puts [format "route eco: clock split %d on %s, far load %.1f ps behind its driver, latest sink %.1f ps against a median register of %.1f ps, %d of %d loads to clock_split_%d" \
     $clock_splits $old_name $far $latest $median_register [llength $moved] [llength $loads] $clock_splits]
   incr clock_splits
 }
 puts "route eco: $clock_splits clock splits"
+
+# ESTIMATE
+# The nets that the repairs below make have no extracted wire. Once every net
+# has a placement estimate, the resizer estimates its new nets too; with none
+# it times them by wire load models (EST-0027), which hide what its hold
+# buffers cost in setup. Every net is therefore estimated, with the clock
+# tree's wire (M5, as in the tree stage) for clock nets, and the extracted
+# SPEF is read again over the estimate, so that only the clock split's new
+# nets and the repairs' nets keep it. The estimate follows the clock split:
+# repair_design stops on parasitics that edits made outside the resizer left
+# out of date (EST-0104). The SPEF still holds the nets that the split
+# removed, and the reader's warning that it cannot find them (STA-1650) is
+# the only message allowed.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  utl::redirectStringBegin
+  read_spef -corner $corner $spef
+  set spef_messages [utl::redirectStringEnd]
+  puts -nonewline $spef_messages
+  foreach line [split $spef_messages "\n"] {
+    if {![regexp {\[(WARNING|ERROR)} $line]} {
+      continue
+    }
+    if {![regexp {\[WARNING STA-1650\] .*net (\S+) not found\.} $line -> name] || [lsearch -exact $split_nets $name] < 0} {
+      error "route eco: reading the extracted SPEF again: $line"
+    }
+  }
+}
 
 # The scan controls are free for the slew repair too, because sign-off checks
 # slew on the scan-enable tree, which case analysis would hide. The margin
@@ -268,6 +283,8 @@ puts "route eco: $slew_buffers slew buffers"
 # with 2 ps, run r23's second route left the memory write data from the
 # engine port register result_data[28] at -0.2 ps.
 repair_timing -hold -hold_margin 5 -verbose
+report_worst_slack -max
+report_worst_slack -min
 
 # Hold buffers at the bank write pins can find no free site near their pins
 # with every other cell locked (14 of 96 in run r22). Every wire is routed
