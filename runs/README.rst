@@ -313,6 +313,24 @@ run, give the cause and the fix.
      - 0
      - 0
      - 7,405 final
+   * - r26
+     - 13
+     - clean build on pinned threads, route ECO of 0f0c39f, SIGNOFF PASS
+     - +83.3 signed off
+     - 0
+     - +4.38 (func and shift, FF)
+     - 0
+     - 0
+     - 7,404 final
+   * - r26, revision
+     - 13
+     - ECO on r26, ``make eco`` exit 0, SIGNOFF PASS
+     - +83.3 signed off
+     - 0
+     - +4.38 (func and shift, FF)
+     - 0
+     - 0 by the router and by sign-off
+     - 7,420 final
 
 r05 is ``make ci-flow`` on the RTL as it stands, at its own list size of 16:
 synthesis, placement, the floorplan check and the early sign-off run took
@@ -475,11 +493,21 @@ passed sign-off and our own checks (record ``r24_clock_split.rst``).
 
 
 r25 is ``make signoff`` on a clean clone of commit 063d82f. Its stages had
-the same inputs as r23's, but from the clock tree's last legalization on
-the run parted from r23 (18 hold buffers at the global route against 717),
-so its layout is its own. Its route ECO split no clock net, and the skew
+the same inputs as r23's, but by the global route the run had parted from
+r23 (18 hold buffers against 717), so its layout is its own. Where it
+parted is not known: the legalizer's wire length after the clock tree,
+0.2 um apart from r23's, differs as much between r26 and r26b, whose
+placements are equal. Its route ECO split no clock net, and the skew
 read 71.5 ps at SS. Its base missed setup by 44.0 ps through three hold
 buffers of the route ECO, and hold by 3.7 ps, so ``make`` stopped before
 the revision. Run again on r25's database with a placement estimate for
 the nets that its repairs make (commit 994bb4b), the route ECO gave setup
 +25.5 ps and hold +2.6 ps (record ``r25_signoff.rst``).
+
+r26 built the base from a clean clone on pinned threads (commit 7305edb)
+and ran the route ECO of commit 0f0c39f, which estimates parasitics after
+the clock split: at 009e236 that stage stopped with EST-0104 on a route
+with a net to split. Its stages repeated r23's up to the detailed route,
+as did the twin builds r26b and r27 as far as they ran, and its route ECO
+split the net that r24 split. Both levels passed sign-off with
+``--record`` and our own checks (record ``r26_clean_flow.rst``).

@@ -26,7 +26,7 @@ the end of the clock tree stage, whose last legalization reads::
    r23   [INFO DPL-0022] HPWL after           461871.2 u
    r25   [INFO DPL-0022] HPWL after           461871.0 u
 
-From there the runs part. The global route's hold repair inserted 18
+The global route's hold repair inserted 18
 buffers in r25 where r23's inserted 717, the detailed route's violations
 by iteration were::
 
@@ -40,7 +40,10 @@ routed again::
 
    25,785  6,044  4,979  373  92  29  1  0
 
-Which step of the clock tree stage first differs was not found.
+Where the runs first part was not found. The legalizer's figure above
+does not show it: it differs by as much between runs whose placements are
+equal, as in r26 and r26b, whose tree stages read 461834.5 and 461834.3 um
+on equal DEF files (runs/r26_clean_flow.rst).
 
 Sign-off of the base
 --------------------
