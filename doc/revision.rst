@@ -99,8 +99,8 @@ The patch (eco/rtl.patch) adds 23 lines and removes 6 in three files.
 Yosys and ABC map the eight lanes alone to 141 ASAP7 LVT cells, about 18 a
 lane, and ``read_halve`` drives 48 selects, which takes a few buffers. The
 new flop is the only new register. The ECO stage hangs it on an existing
-clock leaf and scan chain. On the base of release 1.3 (run r24) the stage
-added 152 cells, as on every base before it: the flop, 6 gates of its next state and 145 lane cells
+clock leaf and scan chain. On the base that ``make`` builds (run r26) the
+stage added 152 cells, as on every base before it: the flop, 6 gates of its next state and 145 lane cells
 (mapped with ABC's default script, which gave 145 cells where the flow's
 speed script gave 190). The flag is a held demapper-domain register, read only for a buffer
 that the core holds or has taken (an RTL assertion checks every read), so
@@ -186,7 +186,7 @@ times. The stage stops unless the router's own count ends at 0. The
 routing check then runs the router's checker on the base before the ECO
 and on the routed revision, each in a session that has not routed, and
 lists the markers that only the revision has. The checker reports markers
-on the signed-off base too (1,042 in run r24) that neither the router nor
+on the signed-off base too (974 in run r26) that neither the router nor
 sign-off's routing check counts, so its list is a report for review and
 does not stop the stage. The final session stops the stage where a clock
 net other than the flop's leaf was routed differently from the base.
@@ -199,16 +199,18 @@ state). The router may also move base wires next to these nets while it
 clears its markers. We allow one such neighbour for each changed net, so
 signoff/bratsk_psu_eco.toml bounds ``nets_rerouted`` at 414.
 
-On the base of release 1.3 (run r24) the stage placed the 152 cells within
-1.07 um of their targets on average and 8.98 um at most, two of them within
-2.4 um of the core's edge, and hung the flag flop on the leaf
+On the base that ``make`` builds (run r26) the stage placed the 152 cells
+within 1.08 um of their targets on average and 8.98 um at most, two of
+them within 2.4 um of the core's edge, and hung the flag flop on the leaf
 ``clknet_leaf_17_clk_tap_regs`` and in scan chain 1, as flop 716 of 724.
 The first route session, with 856 clock nets held, converged to 0 in five
 iterations without a DRT-1231 stop. 312 nets came out routed differently
 from the base: the 207 whose pins changed and 105 neighbours, within the
 bound of 414, and no clock net but the flop's leaf. The routing check lists
-10 markers that only the revision has, all among the new cells. The
-channel read path keeps 622.9 ps at SS, extracted (base 740.3 ps).
+6 markers that only the revision has, among the new cells. The channel
+read path keeps 615.3 ps at SS, extracted (base 732.8 ps). On release
+1.3's base (run r24) the same figures were 1.07 and 8.98 um, 312 nets, 10
+markers and 622.9 ps (base 740.3 ps).
 
 Verification
 ------------

@@ -294,7 +294,7 @@ netlist's 7,041 um² of cells (scan flops included) gave a core of
 178.63 x 137.16 um and a die, with its 2.16 um margin, of 182.95 x 141.48 um
 (25,884 um², run r12). The netlist of the mended channel hand-over (commit
 18f978f) gives a core of 178.90 x 137.16 um and a die of 183.22 x 141.48 um
-(25,922 um², runs r23 and r24).
+(25,922 um², runs r23, r24 and r26).
 
 - The banks form two rows (eight and five at a list size of 13, the shorter
   one beside the survivor memories), each row with one channel buffer at its
