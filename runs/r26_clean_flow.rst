@@ -29,8 +29,8 @@ Steps
 - r27: a clean clone of 0f0c39f, ``make signoff`` with NUM_CORES unset
   (from 16:45). The kernel killed its detailed route for memory at 18:48,
   while it was held stopped to leave the machine to r26; its detailed
-  route ran again from its global route at 19:28, and its first iteration
-  again read 24,564 violations.
+  route ran again from its global route at 19:28, and its first three
+  iterations read 24,564, 4,766 and 4,575 violations, as r26's did.
 
 The build folders of r26 and r26b overlapped in time, and r26's route ECO
 ran beside r27's detailed route, so the times are longer than on an idle
@@ -52,7 +52,10 @@ r27's first iteration, repeats run r23's::
                              r27           24,564  (killed in the second)
 
 r25, whose stages had the same inputs as r23's, inserted 18 hold buffers
-at the global route. Why it parted from r23 was not found. Its log shows
+at the global route. Why it parted from r23 was not found. The thread
+count does not explain it: the global route stage run on r26b's
+``4_2_hold_shift`` database at 10 threads, as r25's ran, wrote the same
+log as at 8, but for run times, with the same 717 hold buffers. Its log shows
 the same legalizer figure 0.2 um apart, which, as above, does not show
 that its placement differed.
 
