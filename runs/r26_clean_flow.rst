@@ -29,8 +29,8 @@ Steps
 - r27: a clean clone of 0f0c39f, ``make signoff`` with NUM_CORES unset
   (from 16:45). The kernel killed its detailed route for memory at 18:48,
   while it was held stopped to leave the machine to r26; its detailed
-  route ran again from its global route at 19:28, and its first three
-  iterations read 24,564, 4,766 and 4,575 violations, as r26's did.
+  route ran again from its global route (19:28 to 20:41) and read r26's
+  violations at every iteration; ``make signoff`` went on from there.
 
 The build folders of r26 and r26b overlapped in time, and r26's route ECO
 ran beside r27's detailed route, so the times are longer than on an idle
@@ -49,7 +49,7 @@ global routes inserted 717 hold buffers, and r26's detailed route, like
 r27's first iteration, repeats run r23's::
 
    violations by iteration   r23 and r26   24,564  4,766  4,575  165  2  1  1  0
-                             r27           24,564  (killed in the second)
+                             r27           the same, in its second session
 
 r25, whose stages had the same inputs as r23's, inserted 18 hold buffers
 at the global route. Why it parted from r23 was not found. The thread
