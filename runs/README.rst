@@ -331,6 +331,15 @@ run, give the cause and the fix.
      - 0
      - 0 by the router and by sign-off
      - 7,420 final
+   * - r28
+     - 13
+     - ``make signoff`` of 8bf1430 from a clean clone, exit 0, both levels SIGNOFF PASS
+     - +83.3 signed off
+     - 0
+     - +4.38 (func and shift, FF)
+     - 0
+     - 0
+     - 7,404 final, 7,420 revision
 
 r05 is ``make ci-flow`` on the RTL as it stands, at its own list size of 16:
 synthesis, placement, the floorplan check and the early sign-off run took
@@ -511,3 +520,9 @@ with a net to split. Its stages repeated r23's up to the detailed route,
 as did the twin builds r26b and r27 as far as they ran, and its route ECO
 split the net that r24 split. Both levels passed sign-off with
 ``--record`` and our own checks (record ``r26_clean_flow.rst``).
+
+r28 is ``make signoff`` on a clean clone of commit 8bf1430, alone on the
+machine with NUM_CORES unset. It exited 0 after 156 minutes, with both
+levels SIGNOFF PASS against r26's rows and our own checks 7 of 7 on each.
+Every figure and both layout pictures equal r26's (record
+``r28_make_signoff.rst``).
