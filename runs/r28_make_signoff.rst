@@ -116,9 +116,12 @@ router's checker that the base lacks, as in r26.
 The channel read path, by scripts/stage_slack.tcl on the extracted final
 databases, keeps 732.8 ps in the base and 615.3 ps in the revision.
 
+After ``make signoff``, ``signoff run --release`` on both levels of
+r28's databases, each with its own ``--out`` and 7 cores, ended in
+SIGNOFF PASS as well (29 and 30 checks).
+
 Not run
 -------
 
-``--record`` and ``--release`` were not given, so runs/signoff.csv keeps
-r26's rows, which r28 matched. The hand-off views were not written from
-r28's databases.
+``--record`` was not given, so runs/signoff.csv keeps r26's rows, which
+r28 matched. The hand-off views were not written from r28's databases.
